@@ -14,10 +14,6 @@ import workload
 ROOT = os.path.normpath(os.path.join(os.path.dirname(__file__), ".."))
 
 
-def phase(degrees):
-    return round(degrees / 360 * 2 ** 24) % 2 ** 24
-
-
 def traces(case):
     """(strip, row, column, v, w, passes) of every pixel of a case."""
     writes, seam, words = case
@@ -41,7 +37,7 @@ def require(condition, message):
 
 def case_small():
     strips, rows = 2, 6
-    writes = workload.registers(strips, rows, phase(66), phase(36 / 32))
+    writes = workload.registers(strips, rows, workload.phase_of_degrees(66), workload.phase_of_degrees(36 / 32))
     matrix = workload.frame_rotation(workload.FRAME_ROWS // 2)
     lats = [55, 33, 11, -11, -33, -55]
     words = [workload.descriptor(math.radians(lats[r]), matrix, r)

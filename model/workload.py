@@ -35,6 +35,10 @@ SEAM_RECIP = 2304
 SEAM_TRIM = 0.006
 
 
+def phase_of_degrees(degrees):
+    return math.floor(degrees / 360 * 2 ** 24 + 0.5) % 2 ** 24
+
+
 def q15(value):
     return stitch.clamp(math.floor(value * 32768 + 0.5), -32768, 32767)
 
