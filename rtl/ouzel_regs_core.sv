@@ -1,0 +1,291 @@
+// ============================================================================
+// ouzel_regs_core.sv   Core side of registers, counters and frame
+// ============================================================================
+
+module ouzel_regs_core
+  import ouzel_pkg::*;
+#(
+  parameter int N = POLY_TERMS
+) (
+  input  logic                       clk,
+  input  logic                       rst_sync_n,
+  input  logic                       scan_en,
+
+  // request from the APB side
+  input  logic                       apb_req,
+  input  logic [1:0]                 apb_req_kind,
+  input  logic [7:0]                 apb_req_index,
+  input  logic [31:0]                apb_req_wdata,
+  output logic                       core_ack,
+  output logic                       core_busy,
+  output logic [31:0]                core_rdata,
+  output logic                       core_error,
+
+  // APB configuration, static while BUSY
+  input  logic [8:0]                 reg_out_strips,
+  input  logic [11:0]                reg_out_rows,
+  input  logic [23:0]                reg_phase_origin,
+  input  logic [23:0]                reg_phase_step,
+  input  logic [8:0]                 reg_tiles_x,
+  input  logic [8:0]                 reg_tiles_y,
+  input  logic [1:0][39:8]           reg_lens_base,
+  input  logic [1:0][16:0]           reg_centre_x,
+  input  logic [1:0][16:0]           reg_centre_y,
+  input  logic [1:0][N-1:0][19:0]    reg_coef,
+
+  // shadow configuration
+  output logic [8:0]                 cfg_out_strips,
+  output logic [11:0]                cfg_out_rows,
+  output logic [23:0]                cfg_phase_origin,
+  output logic [23:0]                cfg_phase_step,
+  output logic [8:0]                 cfg_tiles_x,
+  output logic [8:0]                 cfg_tiles_y,
+  output logic [1:0][39:8]           cfg_lens_base,
+  output logic [1:0][16:0]           cfg_centre_x,
+  output logic [1:0][16:0]           cfg_centre_y,
+  output logic [1:0][N-1:0][19:0]    cfg_coef,
+  output logic                       frame_start,
+  output logic                       frame_busy,
+
+  // events and status
+  input  logic                       ev_pixel,
+  input  logic                       ev_demand_miss,
+  input  logic                       ev_prefetch,
+  input  logic                       ev_tile_read,
+  input  logic                       hold_active,
+  input  logic                       ev_desc_drop,
+  input  logic                       ev_axi_error,
+  input  logic                       fill_idle,
+
+  // seam table port
+  output logic                       tbl_access,
+  output logic                       tbl_write,
+  output logic [7:0]                 tbl_addr,
+  output logic [31:0]                tbl_wdata,
+  input  logic [31:0]                tbl_rdata
+);
+
+  localparam logic [1:0] REQ_START      = 2'd0;
+  localparam logic [1:0] REQ_REG_READ   = 2'd1;
+  localparam logic [1:0] REQ_SEAM_READ  = 2'd2;
+  localparam logic [1:0] REQ_SEAM_WRITE = 2'd3;
+
+  // ---------------------------------------------------------------------------
+  // Request synchronizer and accept
+  // ---------------------------------------------------------------------------
+  logic        req_sync;
+  logic        req_armed;
+  logic        req_active;
+  logic        req_step;
+  logic [1:0]  req_kind;
+  logic [7:0]  req_index;
+  logic [31:0] req_wdata;
+  logic        accept;
+  logic        accept_start;
+  logic        shadow_clk;
+  logic        shadow_enable;
+  logic [20:0] frame_tiles;
+  logic        frame_reached;
+  logic        frame_end;
+  logic        frame_busy_next;
+  logic [31:0] pixel_count;
+  logic [31:0] cycle_count;
+  logic [31:0] miss_count;
+  logic [31:0] prefetch_count;
+  logic [31:0] read_count;
+  logic [31:0] hold_count;
+  logic [31:0] drop_count;
+  logic        axi_error;
+  logic        desc_error;
+  logic [31:0] read_value;
+
+  ouzel_sync2 u_sync_req (
+    .clk (clk),
+    .d   (apb_req),
+    .q   (req_sync)
+  );
+
+  // A request is taken only after the line was seen low since reset, so a
+  // request left high across a core reset is never served twice.
+  assign accept       = req_sync & req_armed & ~req_active & ~core_ack;
+  assign accept_start = accept & (apb_req_kind == REQ_START);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      req_armed  <= 1'b0;
+      req_active <= 1'b0;
+      req_step   <= 1'b0;
+      req_kind   <= REQ_START;
+      req_index  <= 8'd0;
+      req_wdata  <= 32'd0;
+      tbl_write  <= 1'b0;
+      tbl_access <= 1'b0;
+      core_ack   <= 1'b0;
+      core_rdata <= 32'd0;
+      core_error <= 1'b0;
+    end else begin
+      tbl_access <= 1'b0;
+
+      if (!req_sync)
+        req_armed <= 1'b1;
+      else if (accept)
+        req_armed <= 1'b0;
+
+      if (accept) begin
+        req_active <= 1'b1;
+        req_step   <= 1'b0;
+        req_kind   <= apb_req_kind;
+        req_index  <= apb_req_index;
+        req_wdata  <= apb_req_wdata;
+        tbl_write  <= apb_req_kind == REQ_SEAM_WRITE;
+        tbl_access <= apb_req_kind[1] & ~frame_busy;
+        core_error <= apb_req_kind[1] & frame_busy;
+      end else if (req_active & ~req_kind[1]) begin
+        req_active <= 1'b0;
+        core_ack   <= 1'b1;
+        core_rdata <= (req_kind == REQ_REG_READ) ? read_value : 32'd0;
+      end else if (req_active & ~req_step) begin
+        req_step   <= 1'b1;
+      end else if (req_active) begin
+        req_active <= 1'b0;
+        core_ack   <= 1'b1;
+        core_rdata <= (req_kind == REQ_SEAM_READ) & ~core_error ? tbl_rdata : 32'd0;
+      end else if (core_ack & ~req_sync) begin
+        core_ack   <= 1'b0;
+      end
+    end
+  end
+
+  assign tbl_addr  = req_index;
+  assign tbl_wdata = req_wdata;
+
+  // BUSY rises here before the start acknowledge, and is held while that
+  // acknowledge is high, so the APB side never sees a gap between the two.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n)
+      core_busy <= 1'b0;
+    else
+      core_busy <= accept_start
+                 | frame_busy_next
+                 | ((req_active | core_ack) & (req_kind == REQ_START) & core_busy);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Shadow configuration
+  // ---------------------------------------------------------------------------
+
+  assign shadow_enable = accept_start | ~rst_sync_n;
+
+  ouzel_clock_gate u_shadow_gate (
+    .clk     (clk),
+    .enable  (shadow_enable),
+    .scan_en (scan_en),
+    .gclk    (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    if (!rst_sync_n) begin
+      cfg_out_strips   <= '0;
+      cfg_out_rows     <= '0;
+      cfg_phase_origin <= '0;
+      cfg_phase_step   <= '0;
+      cfg_tiles_x      <= '0;
+      cfg_tiles_y      <= '0;
+      cfg_lens_base    <= '0;
+      cfg_centre_x     <= '0;
+      cfg_centre_y     <= '0;
+      cfg_coef         <= '0;
+    end else begin
+      cfg_out_strips   <= reg_out_strips;
+      cfg_out_rows     <= reg_out_rows;
+      cfg_phase_origin <= reg_phase_origin;
+      cfg_phase_step   <= reg_phase_step;
+      cfg_tiles_x      <= reg_tiles_x;
+      cfg_tiles_y      <= reg_tiles_y;
+      cfg_lens_base    <= reg_lens_base;
+      cfg_centre_x     <= reg_centre_x;
+      cfg_centre_y     <= reg_centre_y;
+      cfg_coef         <= reg_coef;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame start and end
+  // ---------------------------------------------------------------------------
+
+  // The pixel target is ready one cycle after the copy, and the compare one
+  // cycle later, so the end test is blocked in the cycle of frame_start.
+  assign frame_end       = frame_busy & ~frame_start & frame_reached & fill_idle;
+  assign frame_busy_next = frame_start | (frame_busy & ~frame_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      frame_start   <= 1'b0;
+      frame_busy    <= 1'b0;
+      frame_tiles   <= 21'd0;
+      frame_reached <= 1'b0;
+    end else begin
+      frame_start   <= accept_start;
+      frame_busy    <= frame_busy_next;
+      frame_tiles   <= 21'(cfg_out_strips * cfg_out_rows);
+      frame_reached <= pixel_count == {7'd0, frame_tiles, 4'd0};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Counters and errors
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      pixel_count    <= 32'd0;
+      cycle_count    <= 32'd0;
+      miss_count     <= 32'd0;
+      prefetch_count <= 32'd0;
+      read_count     <= 32'd0;
+      hold_count     <= 32'd0;
+      drop_count     <= 32'd0;
+      axi_error      <= 1'b0;
+      desc_error     <= 1'b0;
+    end else if (accept_start) begin
+      pixel_count    <= 32'd0;
+      cycle_count    <= 32'd0;
+      miss_count     <= 32'd0;
+      prefetch_count <= 32'd0;
+      read_count     <= 32'd0;
+      hold_count     <= 32'd0;
+      drop_count     <= 32'd0;
+      axi_error      <= 1'b0;
+      desc_error     <= 1'b0;
+    end else begin
+      if (frame_busy) begin
+        pixel_count    <= pixel_count + 32'(ev_pixel);
+        cycle_count    <= cycle_count + 32'd1;
+        miss_count     <= miss_count + 32'(ev_demand_miss);
+        prefetch_count <= prefetch_count + 32'(ev_prefetch);
+        read_count     <= read_count + 32'(ev_tile_read);
+        hold_count     <= hold_count + 32'(hold_active);
+        drop_count     <= drop_count + 32'(ev_desc_drop);
+      end
+      if (ev_axi_error)
+        axi_error <= 1'b1;
+      if (ev_desc_drop)
+        desc_error <= 1'b1;
+    end
+  end
+
+  // one word of the snapshot, taken in a single cycle
+  always_comb begin
+    case (req_index[2:0])
+      3'd0:    read_value = pixel_count;
+      3'd1:    read_value = cycle_count;
+      3'd2:    read_value = miss_count;
+      3'd3:    read_value = prefetch_count;
+      3'd4:    read_value = read_count;
+      3'd5:    read_value = hold_count;
+      3'd6:    read_value = drop_count;
+      default: read_value = {30'd0, desc_error, axi_error};
+    endcase
+  end
+
+endmodule
