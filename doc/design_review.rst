@@ -1,0 +1,166 @@
+.. ===========================================================================
+.. design_review.rst   Findings of the plan review and their cover
+.. ===========================================================================
+
+======================
+Design review
+======================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers with no part in it,
+who worked concrete cases through it and reported only faults they could
+show. Each finding below gives the failing case, its severity, the fix now
+in the specification and the test or run that covers it. Bench runs are
+named as in the testbench chapter (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - O1
+     - One scalar P on (vy, vz) for both lenses mirrors lens 1: the point
+       v = (-0.8, 0.42, 0.42) needs +k on the column and -k on the row.
+     - high
+     - Lens 1 works on (-vx, -vy, vz), the direction turned 180 degrees
+       about z (interface 3.5).
+     - Model self-check of known points in each image quadrant of both
+       lenses; bench run quadrants.
+   * - O2
+     - With the tile below as the only prefetch, a strip at 45 degrees
+       from lens 0's axis enters about 170 unfetched tile columns:
+       m = 0.43 and r = 0.51.
+     - medium
+     - Four beats buffered and written in one held cycle each (c = 8), and
+       the first read also requests the tile below on the drift side.
+     - Bench run workload (rate, misses and prefetches counted) on a
+       sample that includes sideways strips.
+   * - O3
+     - In a seam-only strip passq drains half a pixel a cycle; freezing
+       I1 to W2 puts 23 pixels in flight and 46 cycles of latency.
+     - medium
+     - passq throttles by credits taken at I1.
+     - Bench run latency (plain row and seam-only row).
+   * - B1
+     - A 16x16 Booth product with its add is about 1,000 ps at SS in one
+       stage, while an add-only stage is under the 489 ps floor.
+     - high
+     - Every multiply-add is two stages cut inside its tree.
+     - Stage timing table after placement.
+   * - B2
+     - The plan allowed stages to be added in R and P, whose latency the
+       replay buffer and descriptor schedule depend on.
+     - high
+     - R is exactly two stages and P exactly 2 (POLY_TERMS - 1).
+     - Bench run latency; stage table lists R and P stages by name.
+   * - B3
+     - With 97 to 118 ps of clock-to-output and 36 ps of setup, the logic
+       budget is about 675 ps, not 740, and a 90 % ceiling passes stages
+       that fail setup.
+     - medium
+     - About 675 ps of logic and wire a stage; share defined from the
+       D-pin arrival; setup slack bounds it from above.
+     - Stage timing table after placement.
+   * - B4
+     - At 14.4 pixels a degree the same sideways drift gives 162 misses in
+       46,080 pixels, m = 0.35 and r = 0.53.
+     - high
+     - As O2.
+     - As O2.
+   * - B5
+     - One row-parity register selects all 144 descriptor bits at R1,
+       three times the fanout limit.
+     - medium
+     - Nine kept copies, one per 16-bit component.
+     - Register fanout report after placement.
+   * - L1
+     - A hold for a fill write lets the seam SRAM read the next item's bin
+       (or give X with ce low), and W2 later captures that word as the
+       held item's, about once every 40 pixels.
+     - high
+     - The seam word is captured in the cycle after its read whatever the
+       hold, as the bank data is.
+     - Bench run seam (hold landing on every stage offset of seam
+       pixels); cache pipeline model.
+   * - L2
+     - A START acknowledged 1 ns before rst_n falls gives a 4 ns
+       acknowledge pulse; a status or seam-table read during rst_n never
+       completes.
+     - high
+     - The core reset is synchronized into apb_clk; while it is set the
+       APB side drops its request and pending start and ends core
+       accesses with pslverr (interface 8.1).
+     - Bench run resets (rst_n in each apb_clk cycle of a START, a status
+       read and a seam-table write; a read issued during rst_n); regs
+       unit test.
+   * - L3
+     - With seam-only strips passq fills and a pixel waits up to 16
+       cycles, leaving fewer stages for additions than the plan assumed.
+     - medium
+     - Credits equal to the I1-to-Q depth; seam-only latency about 33
+       cycles; at most 11 stages added outside R and P.
+     - Bench run latency on a seam-only row, as O3.
+   * - L4
+     - With a plain two-flop synchronizer the internal reset asserts two
+       edges late, so handshake outputs stay active while the partner is
+       already in reset.
+     - medium
+     - Reset synchronizers that assert at once force the handshake
+       outputs low; the pass-through has no reset and flushes in two
+       cycles.
+     - Bench run resets (each handshake output high when rst_n falls);
+       four-state reset simulation.
+
+2. Findings of the specification review
+=======================================
+
+Writing the interface chapter added the findings below. Each is now part of
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - Lens 1 negates v.x = -32768, which has no positive Q1.15 value.
+     - medium
+     - The lens frame saturates the negation (interface 3.5).
+     - Project unit test at -32768; model self-check.
+   * - S2
+     - A window at the last column or row needs a pixel beyond the image.
+     - medium
+     - Coordinates are clamped so that the outside pixel has weight zero,
+       and its tile coordinate is clamped to the grid (interface 3.6).
+     - Bench run quadrants (windows at the image edge).
+   * - S3
+     - An APB seam-table access during a frame meets the W1 read of the
+       pipeline on the single SRAM port.
+     - medium
+     - Seam-table accesses are refused while BUSY (interface 7.2).
+     - Bench run apb.
+   * - S4
+     - If BUSY were taken from the core's status alone, a configuration
+       write could land between the START acknowledge and the synchronized
+       busy bit.
+     - medium
+     - BUSY is set by the START write and held until the synchronized frame
+       end (interface 7.3).
+     - Bench run apb; regs unit test.
+   * - S5
+     - The kit's SRAM model returns X after a cycle with ce low, so a read
+       result held over a stall is lost.
+     - high
+     - Every SRAM read is captured in the cycle after it, whatever the
+       hold (specification 2.3).
+     - Bench runs seam and backpressure.

@@ -1,0 +1,339 @@
+.. ===========================================================================
+.. specification.rst   Ouzel-STCH stitcher macro specification
+.. ===========================================================================
+
+==============================
+Ouzel-STCH stitcher macro
+==============================
+
+1. Design
+=========
+
+ouzel_stch is the dual-fisheye stabilizing stitcher of the 360 action-camera
+SoC, delivered as one flat ASAP7 hard macro. It renders equirectangular
+frames in strips 16 pixels wide. For every output pixel it turns the pixel's
+longitude into a direction, rotates it by the row's stabilized orientation,
+projects it into one or both fisheye images, reads a 2x2 source window from
+that lens's tile cache, filters it bilinearly and blends the two lenses
+across the seam. Beside the stitcher the macro carries the 273-bit
+ISP-to-encoder bus through two register stages.
+
+The ports, formats, arithmetic, registers and resets are specified in the
+interface chapter, the tile cache and its fill protocol in the tile cache
+chapter, and the reference workload in the workload chapter. This chapter
+gives the targets, the units and pipeline, the clocking, the floorplan and
+the budgets they are derived from.
+
+1.1 Targets
+-----------
+
+The targets of the macro are listed below. They are the specification's and
+are never relaxed.
+
+=========================  ===============================================
+Item                       Target
+=========================  ===============================================
+core clock clk             1.125 GHz (889 ps) at SS, 0.63 V, 100 C
+hold                       also at FF
+APB clock apb_clk          200 MHz, asynchronous to clk
+uncertainty                setup 27 ps, hold 8 ps
+input/output delay         pass-through 444 ps in, 400 ps out; AXI4 356 ps;
+                           descriptor and pixel out 400 ps; APB 2.0 ns
+modes                      functional, and scan shift at 100 MHz
+size                       about 50,000 cells plus nine SRAMs (estimate)
+outline                    rectangle, north-south 1.4 times east-west,
+                           fixed at RTL freeze from 54 % utilization
+routing                    signals on M1 to M7, M8 and M9 for the top
+SLVT share                 at most 35 % of cells
+static IR drop             3 % per rail
+latency                    at most 44 cycles issue to output, no misses;
+                           pass-through exactly 2 cycles
+stage balance              every arithmetic stage at least 55 % of the
+                           period at SS, SRAM reads aside
+fanout                     no register drives more than 48 sinks
+sustained rate             at least 0.55 pixels a cycle on the reference
+                           workload with 100-cycle fill latency
+=========================  ===============================================
+
+1.2 Size parameter
+------------------
+
+``POLY_TERMS`` sets the number of polynomial terms and so the number of
+Horner stages. It is 5, and 4 to 6 are accepted. It is chosen once, after
+the first synthesis, to bring the cell count nearest 50,000.
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+The units are listed below in the order in which a pixel meets them. Each is
+one module.
+
+=========  ===========================================================
+Unit       Function
+=========  ===========================================================
+desc       descriptor FIFO of 4 entries, row sequence check
+issue      strip, row and column counters, longitude phase
+sine       quarter-wave table of 65 entries, interpolation
+rotate     v = A cos L + B sin L + C
+seam       seam table read, lens-0 weight, number of passes
+passq      pass queue, splits seam pixels into two passes
+project    lens frame, Horner polynomial, source coordinates
+cache      one per lens: tags, four parity banks, 2x2 window read
+fill       AXI4 read master, beat buffer, bank writes
+bilinear   2x2 filter with 5-bit weights
+blend      seam blend of the two passes
+out        output FIFO and AXI4-Stream
+hold       global hold, replay buffer, stage enables
+regs       APB registers, clock-domain handshakes, counters
+passthru   two register stages
+=========  ===========================================================
+
+SRAMs, clock gates and synchronizers are used only through wrappers.
+
+2.2 Stage plan
+--------------
+
+The stage plan for ``POLY_TERMS = 5`` is given below. Every multiply-add
+takes two stages cut inside its partial-product tree. The first stage
+reduces the partial products to a registered carry-save pair. The second
+adds the coefficient, or C, into the compressor and does the one
+carry-propagate add, the rounding and the saturation. Rotation forms each
+component of ``A cos L + B sin L + C`` in one tree.
+
+=========  ========  =================================================
+Stages     Unit      Work
+=========  ========  =================================================
+I1         issue     counters, phase accumulation
+I2, I3     sine      quadrant fold and table read; interpolation
+R1, R2     rotate    three trees to carry-save; add C, round, saturate
+W1, W2     seam      seam table read; weight and pass count
+Q          passq     skid queue of 8 items
+P1 to P8   project   four Horner steps of two stages each
+X1, X2     project   P y' and P z'; centre, round, clamp, addresses
+T          cache     tag compare of up to four tiles, bank read address
+D          cache     bank data capture, 2x2 crossbar
+B1, B2     bilinear  horizontal, then vertical
+S          blend     seam blend
+O          out       output register
+=========  ========  =================================================
+
+R has exactly two stages and P exactly ``2 (POLY_TERMS - 1)``, because the
+replay buffer and the descriptor schedule are sized to that latency. Timing
+in R and P is closed by restructuring logic within these stages, never by
+adding one. Stages may be added elsewhere within the latency limit.
+Pipeline registers carry their stage in their name (for example
+``project_p3_acc``), so the stage timing table can group endpoints.
+
+2.3 Global hold
+---------------
+
+One global hold freezes every stage from I1 to O. It is set for a miss at
+T, for a fill write in the next cycle, and when the output FIFO reaches its
+high-water mark. The hold is a register, replicated so that each copy
+drives a few clock gates, and nothing combinational leads from a tag
+compare to a stage enable. Stages are frozen through one clock gate per
+stage group. Because the hold acts one cycle after a miss is seen, the
+items caught in flight are kept in order in a two-entry replay buffer and
+re-enter T before anything else when the hold falls.
+
+Every SRAM read is captured once, in the cycle after it, whatever the hold.
+The bank read of an item is addressed in T, and its data is captured in the
+next cycle, so no fill can write a set between the compare and the read of
+an item that hit. Fill writes happen only in held cycles. The seam table
+read in W1 follows the same rule.
+
+2.4 Pass scheduling
+-------------------
+
+passq throttles issue by credits that I1 takes, so a run of seam pixels
+waits before issue rather than inside the pipeline. In plain traffic one
+pixel is issued a cycle. With every pixel a seam pixel, passq drains half a
+pixel a cycle and the credits bound the pixels in flight. That case, not
+the plain one, sets how many stages may be added outside R and P.
+
+2.5 Lens selection and row parity
+---------------------------------
+
+Each Horner stage has both lenses' coefficient for its term and a 2:1
+select driven by the lens bit that travels with the item. The lens bit is
+registered in every stage, so no single register steers all stages. Each
+item carries a row-parity bit in nine kept copies, one per 16-bit vector
+component, so that no copy drives more than 48 selects. R1 reads A, B and C
+from a two-entry descriptor register chosen by that bit, so the next row's
+descriptor loads while the last pixels of the current row are still ahead
+of R1.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The core clock ``clk`` has a period of 889 ps at SS and clocks every
+interface except APB. ``apb_clk`` runs at 200 MHz and is asynchronous to
+``clk``. Every crossing between the two uses a four-phase request and
+acknowledge handshake over two-flop synchronizers. The data that crosses
+with a request is held stable until the acknowledge returns.
+
+3.2 Resets
+----------
+
+Each domain has a reset synchronizer of two DFFASRHQNx1 flip-flops, which
+asserts at once and releases on the second clock edge. These are the only
+flip-flops with an asynchronous reset. They stay out of the scan chains
+because the kit's scan flip-flops have no asynchronous reset. Every other
+flip-flop has a synchronous reset from its domain's synchronizer, or none.
+The handshake outputs are forced low by the synchronizer output from the
+moment the reset asserts. The reset of the core domain is also
+synchronized into the APB domain. The behaviour of each reset alone and the
+minimum reset lengths are given in the interface chapter, section 8.
+
+3.3 Modes
+---------
+
+There are two modes. In func, ``scan_en`` is 0. In shift, ``scan_en`` is 1
+and both clocks run at 100 MHz from the tester. Every flip-flop except the
+reset synchronizers is a scan flip-flop, in eight chains, seven on ``clk``
+and one on ``apb_clk``. No chain ends on a synchronizer's first stage. The
+clock gates are ICGx1 cells with SE tied to ``scan_en``. The scan
+architecture is given in the scan chapter.
+
+4. Memories
+===========
+
+The nine SRAMs are the kit's fakeram views, listed below. Their Liberty is
+typical only, so sign-off derates them by 10 % at SS and FF, and every
+figure that rests on it is an estimate.
+
+==========================  ================  ==============  ============
+Instance group              Macro             Size (um)       Use
+==========================  ================  ==============  ============
+4 per lens, 8 in all        fakeram_256x64    16.72 x 42.0    tile banks
+1                           fakeram7_256x32   8.36 x 42.0     seam table
+==========================  ================  ==============  ============
+
+A pixel at ``(x, y)`` of a tile lies in bank ``{y[0], x[0]}``, at word
+``{set[4:0], y[2:1], x[2]}`` and half ``x[1]``, so the four pixels of any
+2x2 window lie in four different banks. A 128-bit beat is half a tile row
+and carries one word for each of two banks. The clock-to-output time of the
+banks is 218 ps typical and 240 ps derated.
+
+5. Floorplan
+============
+
+5.1 Area
+--------
+
+The area estimate below sets the first floorplan. The outline is fixed at
+RTL freeze from the synthesized area at 54 % utilization, with north-south
+1.4 times east-west.
+
+==========================================  =============================
+Item                                        Estimate
+==========================================  =============================
+standard cells (about 50,000, 8,500 flops)  7,000 um2
+SRAMs (8 x 702.2 + 351.1)                   5,969 um2
+core at 54 %                                24,000 um2, 131 x 184 um
+==========================================  =============================
+
+5.2 Placement of macros and logic
+---------------------------------
+
+The two lens groups sit in the north-west and north-east corners, flush
+with the north edge and the side edges. Each group is two columns of two
+banks facing a shared pin channel of about 14 um, with the west column
+flipped (MY) and the east column unflipped (R0). The channel holds the bank
+addresses, write data and read capture. A central column between the
+groups, under the AXI pins in the middle of the north edge, holds the fill
+unit and both tag arrays. The north row takes 130.9 um of the width, so a
+narrower outline shrinks the central column first, to no less than 14 um.
+
+The datapath fills the south half. Descriptor and issue logic lie near the
+``desc_`` pins on the south edge, rotation, seam and projection towards the
+centre, bilinear and blend under the groups, and the output FIFO next to the
+``pix_`` pins. The seam table stands in the south half beside the seam logic
+with its pins facing it.
+
+5.3 Pins and the pass-through band
+----------------------------------
+
+The pin edges are listed below. Edge pins stay clear of the segments that
+the lens groups cover.
+
+=====================  ===============================================
+Pins                   Edge
+=====================  ===============================================
+pt_in_                 west, lower part
+pt_out_                east, at the height of pt_in_
+apb_p, scan_           west, above the pass-through
+apb_clk, apb_rst_n     west
+m_axi_                 north, middle
+desc_, pix_            south
+clk, rst_n             south, middle
+=====================  ===============================================
+
+The pass-through crosses the south half in a band of its own. Stage-one
+flip-flops lie within 10 um of the west edge and stage-two flip-flops
+within 10 um of the east edge, held there by placement regions. The wires
+between them run on M4 and M6 and never cross the lens groups or their pin
+channels.
+
+5.4 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the
+block's supply pins. The top's M8 and M9 mesh runs over the block and feeds
+it at the M7 crossings, so the sign-off feed points are those crossings at
+the top's M8 pitch. Macro grids join the SRAMs' M4 supply pins from M5. The
+static drop limit is 3 % on each rail, with 5 mW for each tile bank and
+3 mW for the seam table. In a hierarchy the drops of the levels add, so the
+top must keep its own drop within the share that the integration notes
+give.
+
+5.5 Clock tree
+--------------
+
+The ``clk`` pin is at the middle of the south edge. One tree reaches the
+flip-flops, the clock gates and the SRAM clock pins, with no separate macro
+tree. Gated stage groups are balanced against the free branches. Port
+registers on all four edges must lie within 30 ps of the mean arrival.
+``apb_clk`` enters from the west edge.
+
+6. Budgets
+==========
+
+6.1 Stage budget
+----------------
+
+Each stage has 889 ps less 27 ps of uncertainty, about 100 ps of scan
+flip-flop clock-to-output, 36 ps of setup and the 5 % derate on data and
+clock. From ``(97 + L) x 1.05 + 36 + 27 <= 889``, about 675 ps remain for
+logic and wire. A stage's share is the arrival at its capturing D pin less
+the launch clock arrival, over the period. Each arithmetic stage, SRAM
+reads aside, must reach 55 % (489 ps) at SS after placement, and setup
+slack bounds it from above.
+
+6.2 Rate
+--------
+
+The sustained rate is ``r = 1 / (1 + s + f c + m)``, where ``s`` is the
+seam share of pixels, ``f`` the tiles filled per pixel, ``c`` the held
+cycles per tile and ``m`` the demand-miss hold per pixel. Buffering four
+beats and writing all four banks of a lens in each held cycle gives
+``c = 8``. A strip at 45 degrees from a lens axis drifts sideways across
+many tile columns, so the first read of a tile also requests the tile below
+on the drift side. The goal of 0.55 pixels a cycle leaves 1.82 cycles a
+pixel. The workload chapter gives ``s`` and ``f`` for the reference
+workload and its sample.
+
+6.3 Latency
+-----------
+
+The latency from issue to output is the depth of the pipeline plus the
+wait in the pass queue. In a seam-only strip passq drains half a pixel a
+cycle and the credits bound the pixels in flight, so a pixel spends about
+33 cycles from issue to output beat there. This case leaves room for at
+most 11 stages added outside R and P within the 44-cycle limit.
