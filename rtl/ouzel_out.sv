@@ -1,0 +1,167 @@
+// ============================================================================
+// ouzel_out.sv   Output register, output FIFO and pixel stream
+// ============================================================================
+
+module ouzel_out (
+  input  logic        clk,
+  input  logic        rst_sync_n,
+  input  logic        scan_en,
+  input  logic        run,
+
+  // blended pixel from S
+  input  logic        s_valid,
+  input  logic [29:0] s_pixel,
+  input  logic        s_last,
+  input  logic        s_first,
+
+  // AXI4-Stream master
+  output logic [31:0] pix_tdata,
+  output logic        pix_tvalid,
+  input  logic        pix_tready,
+  output logic        pix_tlast,
+  output logic        pix_tuser,
+
+  // to hold and registers
+  output logic        out_high,
+  output logic        ev_pixel
+);
+
+  // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+  // The FIFO holds STORE_DEPTH words behind the stream register. out_high
+  // is raised with two places still free: the hold falls on the pipeline one
+  // cycle after out_high, so one more word can arrive, and one is spare.
+  localparam int STORE_DEPTH = 7;
+  localparam int CAPACITY    = STORE_DEPTH + 1;
+  localparam int HIGH_WATER  = CAPACITY - 2;
+
+  // ---------------------------------------------------------------------------
+  // O, output register
+  // ---------------------------------------------------------------------------
+  logic        o_clk;
+  logic        out_o_valid;
+  logic [29:0] out_o_pixel;
+  logic        out_o_last;
+  logic        out_o_first;
+
+  ouzel_clock_gate u_gate_o (
+    .clk     (clk),
+    .enable  (run | ~rst_sync_n),
+    .scan_en (scan_en),
+    .gclk    (o_clk)
+  );
+
+  always_ff @(posedge o_clk) begin
+    if (!rst_sync_n) begin
+      out_o_valid <= 1'b0;
+      out_o_last  <= 1'b0;
+      out_o_first <= 1'b0;
+    end else begin
+      out_o_valid <= s_valid;
+      out_o_last  <= s_last;
+      out_o_first <= s_first;
+    end
+  end
+
+  always_ff @(posedge o_clk) begin
+    out_o_pixel <= s_pixel;
+  end
+
+  // ---------------------------------------------------------------------------
+  // FIFO control
+  // ---------------------------------------------------------------------------
+  logic        push;
+  logic        pop;
+  logic        stream_valid;
+  logic        stream_free;
+  logic        store_empty;
+  logic        store_read;
+  logic        store_write;
+  logic        bypass;
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [3:0]  store_count;
+  logic [3:0]  store_count_next;
+  logic [3:0]  total_next;
+  logic        stream_next;
+
+  // O hands its word on in every cycle that the back stages advance
+  assign push        = out_o_valid & run;
+  assign pop         = stream_valid & pix_tready;
+  assign stream_free = ~stream_valid | pop;
+  assign store_empty = store_count == 4'd0;
+  assign store_read  = stream_free & ~store_empty;
+  assign bypass      = stream_free & store_empty & push;
+  assign store_write = push & ~bypass;
+
+  function automatic logic [2:0] advance(input logic [2:0] pointer);
+    advance = (pointer == 3'(STORE_DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
+  endfunction
+
+  assign store_count_next = store_count + 4'(store_write) - 4'(store_read);
+  assign stream_next      = ~stream_free | store_read | bypass;
+  assign total_next       = store_count_next + 4'(stream_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      write_pointer <= 3'd0;
+      read_pointer  <= 3'd0;
+      store_count   <= 4'd0;
+      out_high      <= 1'b0;
+      ev_pixel      <= 1'b0;
+    end else begin
+      if (store_write)
+        write_pointer <= advance(write_pointer);
+      if (store_read)
+        read_pointer <= advance(read_pointer);
+      store_count <= store_count_next;
+      out_high    <= total_next >= 4'(HIGH_WATER);
+      ev_pixel    <= pop;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // FIFO storage, last and first kept beside the pixel
+  // ---------------------------------------------------------------------------
+  logic [31:0] store_word [STORE_DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (store_write)
+      store_word[write_pointer] <= {out_o_first, out_o_last, out_o_pixel};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stream register
+  // ---------------------------------------------------------------------------
+  logic [29:0] stream_pixel;
+  logic        stream_last;
+  logic        stream_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      stream_valid <= 1'b0;
+      stream_pixel <= 30'd0;
+      stream_last  <= 1'b0;
+      stream_first <= 1'b0;
+    end else if (store_read) begin
+      stream_valid <= 1'b1;
+      stream_pixel <= store_word[read_pointer][29:0];
+      stream_last  <= store_word[read_pointer][30];
+      stream_first <= store_word[read_pointer][31];
+    end else if (bypass) begin
+      stream_valid <= 1'b1;
+      stream_pixel <= out_o_pixel;
+      stream_last  <= out_o_last;
+      stream_first <= out_o_first;
+    end else if (pop) begin
+      stream_valid <= 1'b0;
+    end
+  end
+
+  assign pix_tdata  = {2'b00, stream_pixel};
+  assign pix_tvalid = stream_valid & rst_sync_n;
+  assign pix_tlast  = stream_last;
+  assign pix_tuser  = stream_first;
+
+endmodule
