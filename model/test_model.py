@@ -175,8 +175,8 @@ def test_bilinear():
 
 
 def test_blend():
-    writes, cfg = reference_config(origin=workload.phase_of_degrees(85),
-                                   step=workload.phase_of_degrees(10 / 16))
+    writes, cfg = reference_config(origin=workload.phase_of_degrees(83),
+                                   step=workload.phase_of_degrees(1.0))
     flat = lambda lens, x, y: [0x0C8320FA, 0x1F4BB864][lens]
     words = [workload.descriptor(0.0, workload.rotation(0, 0, 0), 0)]
     beats, _ = stitch.run_frame(writes, plain_seam(), words, flat, workload.TERMS)

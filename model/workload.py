@@ -31,7 +31,7 @@ SHUTTER_YAW_DEG = 0.5
 PHASE_STEP = round(2 ** 24 / FRAME_COLUMNS)
 PHASE_ORIGIN = -math.floor(2879.5 * PHASE_STEP + 0.5) % 2 ** 24
 
-SEAM_RECIP = 2304
+SEAM_RECIP = 1600
 SEAM_TRIM = 0.006
 
 
@@ -131,6 +131,37 @@ def frame_descriptor(row, index=None):
                       row if index is None else index)
 
 
+def product(left, right):
+    return [[sum(left[i][k] * right[k][j] for k in range(3)) for j in range(3)]
+            for i in range(3)]
+
+
+# -----------------------------------------------------------------------------
+# Bench sample
+# -----------------------------------------------------------------------------
+
+SAMPLE_ROWS = 300
+SAMPLE = [(4, 2340), (40, 180), (84, 900), (124, 0), (220, 0), (304, 2520)]
+
+
+def sample_descriptors():
+    """Sample strip k shows frame strip SAMPLE[k][0] by a yaw folded into R."""
+    words = []
+    for k, (strip, first) in enumerate(SAMPLE):
+        shift = 16 * (strip - k) * PHASE_STEP % 2 ** 24
+        turn = rotation(shift * 360 / 2 ** 24, 0, 0)
+        for index in range(SAMPLE_ROWS):
+            row = first + index
+            words.append(descriptor(latitude(row),
+                                    product(frame_rotation(row), turn), index))
+    return words
+
+
+def sample_case(terms=TERMS):
+    return (registers(len(SAMPLE), SAMPLE_ROWS, terms=terms), seam_table(),
+            sample_descriptors())
+
+
 # -----------------------------------------------------------------------------
 # Seam table
 # -----------------------------------------------------------------------------
@@ -155,3 +186,190 @@ def registers(strips, rows, origin=PHASE_ORIGIN, step=PHASE_STEP,
     return stitch.register_writes(strips, rows, origin, step, TILES, TILES,
                                   BASE, (CENTRE, CENTRE), (CENTRE, CENTRE),
                                   (coef, coef))
+
+
+# -----------------------------------------------------------------------------
+# Figures
+# -----------------------------------------------------------------------------
+
+MISS_HOLD = 118
+FILL_HOLD = 8
+
+
+def window_tiles(cfg, sx, sy):
+    ix, iy = sx >> 5, sy >> 5
+    tx0, ty0 = ix >> 3, iy >> 3
+    tx1 = min((ix + 1) >> 3, cfg["tiles_x"] - 1)
+    ty1 = min((iy + 1) >> 3, cfg["tiles_y"] - 1)
+    return {(tx0, ty0), (tx1, ty0), (tx0, ty1), (tx1, ty1)}
+
+
+class TileCache:
+    """Zero-latency cache of one lens: 32 direct-mapped tiles and prefetch."""
+
+    def __init__(self, cfg):
+        self.cfg = cfg
+        self.tags = [None] * 32
+        self.fresh = [False] * 32
+        self.prefetched = [False] * 32
+        self.direction = 0
+        self.misses = self.fills = self.conflicts = self.prefetch_hits = 0
+        self.prefetch_conflicts = 0
+
+    def fill(self, tile, prefetch):
+        index = (tile[1] & 7) << 2 | tile[0] & 3
+        self.tags[index] = tile
+        self.fresh[index] = True
+        self.prefetched[index] = prefetch
+        self.fills += 1
+
+    def prefetch(self, tile):
+        tx, ty = tile
+        index = (ty & 7) << 2 | tx & 3
+        inside = 0 <= tx < self.cfg["tiles_x"] and ty < self.cfg["tiles_y"]
+        if inside and self.tags[index] != tile:
+            self.fill(tile, True)
+
+    def lookup(self, tile):
+        index = (tile[1] & 7) << 2 | tile[0] & 3
+        if self.tags[index] != tile:
+            self.misses += 1
+            self.conflicts += self.tags[index] is not None
+            self.prefetch_conflicts += self.tags[index] is not None and self.prefetched[index]
+            self.fill(tile, False)
+        if self.fresh[index]:
+            self.prefetch_hits += self.prefetched[index]
+            self.fresh[index] = False
+            self.prefetch((tile[0], tile[1] + 1))
+            if self.direction:
+                self.prefetch((tile[0] + self.direction, tile[1] + 1))
+
+
+def strip_figures(cfg, seam, descriptors, strip, window=SAMPLE_ROWS):
+    """Seam pixels, tiles, misses, fills and sideways travel of one strip."""
+    caches = [TileCache(cfg), TileCache(cfg)]
+    tiles = [set(), set()]
+    history = [[], []]
+    seam_pixels = 0
+    for descriptor in descriptors:
+        row_sx = [[], []]
+        for j in range(16):
+            _, w, lens_passes = stitch.trace(cfg, seam, descriptor, 16 * strip + j)
+            seam_pixels += len(lens_passes) == 2
+            for lens, sx, sy in lens_passes:
+                row_sx[lens].append(sx)
+                for tile in sorted(window_tiles(cfg, sx, sy)):
+                    tiles[lens].add(tile)
+                    caches[lens].lookup(tile)
+        for lens in (0, 1):
+            if row_sx[lens]:
+                history[lens].append(sum(row_sx[lens]) / len(row_sx[lens]) / 32)
+            else:
+                history[lens].append(None)
+            last = history[lens][-2:]
+            if len(last) == 2 and None not in last and last[0] != last[1]:
+                caches[lens].direction = 1 if last[1] > last[0] else -1
+
+    travel, window_travel = [], []
+    for lens in (0, 1):
+        track = history[lens]
+        steps = [abs(b - a) if None not in (a, b) else 0.0
+                 for a, b in zip(track, track[1:])]
+        travel.append(sum(steps))
+        window_travel.append(max(sum(steps[r:r + window - 1])
+                                 for r in range(max(1, len(steps) - window + 2))))
+    return {"pixels": 16 * len(descriptors), "seam": seam_pixels,
+            "tiles": [len(t) for t in tiles], "travel": travel,
+            "window_travel": window_travel,
+            "misses": [c.misses for c in caches], "fills": [c.fills for c in caches]}
+
+
+def summary(strips):
+    pixels = sum(s["pixels"] for s in strips)
+    per_lens = lambda key: [sum(s[key][l] for s in strips) / pixels for l in (0, 1)]
+    seam_share = sum(s["seam"] for s in strips) / pixels
+    tiles, misses, fills = per_lens("tiles"), per_lens("misses"), per_lens("fills")
+    m = sum(misses) * MISS_HOLD
+    return {"pixels": pixels, "s": seam_share, "f": tiles, "fills": fills,
+            "misses": misses, "m": m,
+            "travel_max": [max(s["travel"][l] for s in strips) for l in (0, 1)],
+            "window_travel_max": [max(s["window_travel"][l] for s in strips)
+                                  for l in (0, 1)],
+            "rate": 1 / (1 + seam_share + sum(tiles) * FILL_HOLD + m),
+            "rate_fills": 1 / (1 + seam_share + sum(fills) * FILL_HOLD + m)}
+
+
+def frame_strip(strip):
+    cfg = stitch.decode_config(registers(FRAME_STRIPS, FRAME_ROWS), TERMS)
+    descriptors = [stitch.unpack_descriptor(frame_descriptor(row))
+                   for row in range(FRAME_ROWS)]
+    return strip_figures(cfg, seam_table(), descriptors, strip)
+
+
+def sample_strip(k):
+    writes, seam, words = sample_case()
+    cfg = stitch.decode_config(writes, TERMS)
+    used, _ = stitch.accept_descriptors(cfg, words)
+    return strip_figures(cfg, seam, used[SAMPLE_ROWS * k:SAMPLE_ROWS * (k + 1)], k)
+
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+def strip_longitude(strip):
+    """Longitude of a frame strip's centre in degrees, before rotation."""
+    return ((PHASE_ORIGIN + (16 * strip + 7.5) * PHASE_STEP) % 2 ** 24
+            / 2 ** 24 * 360 + 180) % 360 - 180
+
+
+def print_figures(name, figures):
+    rows = [("pixels", "%d", [figures["pixels"]]),
+            ("seam share s", "%.4f", [figures["s"]]),
+            ("tiles per pixel f", "%.5f", figures["f"]),
+            ("tile fills per pixel", "%.5f", figures["fills"]),
+            ("demand misses per pixel", "%.5f", figures["misses"]),
+            ("largest strip travel (px)", "%.0f", figures["travel_max"]),
+            ("largest travel in 300 rows (px)", "%.0f", figures["window_travel_max"]),
+            ("miss hold per pixel m", "%.3f", [figures["m"]]),
+            ("rate estimate, distinct tiles", "%.3f", [figures["rate"]]),
+            ("rate estimate, tile fills", "%.3f", [figures["rate_fills"]])]
+    print("\n%s" % name)
+    for label, form, values in rows:
+        print("  %-34s %s" % (label, "  ".join(form % v for v in values)))
+
+
+def main():
+    from multiprocessing import Pool
+
+    coef, real = fit_coefficients()
+    worst_p, worst_radius = fit_error(coef)
+    print("lens focal length %.4f px/rad, P(0) %.3f, P(%.1f) %.3f"
+          % (FOCAL, lens_radius_ratio(0), FIT_RANGE, lens_radius_ratio(FIT_RANGE)))
+    for k, (value, exact) in enumerate(zip(coef, real)):
+        print("  c[%d] = %7d  (0x%05x)  %12.5f" % (k, value, value & 0xFFFFF, exact))
+    print("  fit error: P %.3f px, image radius %.3f px" % (worst_p, worst_radius))
+    print("PHASE_STEP %d  PHASE_ORIGIN %d (0x%06x)" % (PHASE_STEP, PHASE_ORIGIN, PHASE_ORIGIN))
+    print("seam recip %d (half-width %.4f), trim %.4f" % (SEAM_RECIP, 128 / SEAM_RECIP, SEAM_TRIM))
+
+    with Pool(2) as pool:
+        sample = pool.map(sample_strip, range(len(SAMPLE)))
+        frame = [] if "--sample" in sys.argv else pool.map(
+            frame_strip, range(FRAME_STRIPS), chunksize=4)
+
+    print("\nsample strips")
+    for k, ((strip, first), figures) in enumerate(zip(SAMPLE, sample)):
+        print("  %d  frame strip %3d  rows %4d-%4d  longitude %7.2f  seam %4d"
+              "  tiles %3d %3d  travel %4.0f %4.0f  misses %2d %2d"
+              % (k, strip, first, first + SAMPLE_ROWS - 1, strip_longitude(strip),
+                 figures["seam"], *figures["tiles"], *figures["travel"],
+                 *figures["misses"]))
+    if frame:
+        print_figures("whole frame (every pixel of %d strips x %d rows)"
+                      % (FRAME_STRIPS, FRAME_ROWS), summary(frame))
+    print_figures("bench sample (%d strips x %d rows)" % (len(SAMPLE), SAMPLE_ROWS),
+                  summary(sample))
+
+
+if __name__ == "__main__":
+    main()
