@@ -263,7 +263,9 @@ def write_case(name, case):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", default=list(CASES))
+    parser.add_argument("--terms", type=int, default=workload.TERMS)
     args = parser.parse_args()
+    workload.TERMS = args.terms
     for name in args.names:
         build, check = CASES[name]
         case = build()

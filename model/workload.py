@@ -2,8 +2,8 @@
 # workload.py   Reference workload of the stitcher
 # =============================================================================
 
+import functools
 import math
-import sys
 from fractions import Fraction
 
 import stitch
@@ -55,7 +55,12 @@ def lens_radius_ratio(u):
     return FOCAL * theta / math.sin(theta)
 
 
-def fit_coefficients(terms=TERMS, samples=1101):
+def fit_coefficients(terms=None):
+    return fit_exact(terms or TERMS)
+
+
+@functools.lru_cache(maxsize=None)
+def fit_exact(terms, samples=1101):
     """Least-squares fit over u in [0, FIT_RANGE], solved in exact rationals."""
     points = [FIT_RANGE * k / (samples - 1) for k in range(samples)]
     powers = [[Fraction(u) ** k for k in range(terms)] for u in points]
@@ -157,8 +162,8 @@ def sample_descriptors():
     return words
 
 
-def sample_case(terms=TERMS):
-    return (registers(len(SAMPLE), SAMPLE_ROWS, terms=terms), seam_table(),
+def sample_case():
+    return (registers(len(SAMPLE), SAMPLE_ROWS), seam_table(),
             sample_descriptors())
 
 
@@ -179,10 +184,8 @@ def seam_table(recip=SEAM_RECIP, trim=SEAM_TRIM):
     return table
 
 
-def registers(strips, rows, origin=PHASE_ORIGIN, step=PHASE_STEP,
-              coef=None, terms=TERMS):
-    if coef is None:
-        coef = fit_coefficients(terms)[0]
+def registers(strips, rows, origin=PHASE_ORIGIN, step=PHASE_STEP):
+    coef = fit_coefficients()[0]
     return stitch.register_writes(strips, rows, origin, step, TILES, TILES,
                                   BASE, (CENTRE, CENTRE), (CENTRE, CENTRE),
                                   (coef, coef))
@@ -299,11 +302,17 @@ def summary(strips):
             "rate_fills": 1 / (1 + seam_share + sum(fills) * FILL_HOLD + m)}
 
 
-def frame_strip(strip):
+@functools.lru_cache(maxsize=None)
+def frame_setup():
     cfg = stitch.decode_config(registers(FRAME_STRIPS, FRAME_ROWS), TERMS)
     descriptors = [stitch.unpack_descriptor(frame_descriptor(row))
                    for row in range(FRAME_ROWS)]
-    return strip_figures(cfg, seam_table(), descriptors, strip)
+    return cfg, seam_table(), descriptors
+
+
+def frame_strip(strip):
+    cfg, seam, descriptors = frame_setup()
+    return strip_figures(cfg, seam, descriptors, strip)
 
 
 def sample_strip(k):
@@ -340,10 +349,19 @@ def print_figures(name, figures):
 
 
 def main():
+    import argparse
     from multiprocessing import Pool
+
+    global TERMS
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--terms", type=int, default=TERMS)
+    parser.add_argument("--sample", action="store_true", help="skip the whole frame")
+    args = parser.parse_args()
+    TERMS = args.terms
 
     coef, real = fit_coefficients()
     worst_p, worst_radius = fit_error(coef)
+    print("POLY_TERMS %d" % TERMS)
     print("lens focal length %.4f px/rad, P(0) %.3f, P(%.1f) %.3f"
           % (FOCAL, lens_radius_ratio(0), FIT_RANGE, lens_radius_ratio(FIT_RANGE)))
     for k, (value, exact) in enumerate(zip(coef, real)):
@@ -354,7 +372,7 @@ def main():
 
     with Pool(2) as pool:
         sample = pool.map(sample_strip, range(len(SAMPLE)))
-        frame = [] if "--sample" in sys.argv else pool.map(
+        frame = [] if args.sample else pool.map(
             frame_strip, range(FRAME_STRIPS), chunksize=4)
 
     print("\nsample strips")
@@ -365,6 +383,9 @@ def main():
                  figures["seam"], *figures["tiles"], *figures["travel"],
                  *figures["misses"]))
     if frame:
+        print("\nfull-height travel of the sampled frame strips (px)")
+        for strip, _ in SAMPLE:
+            print("  frame strip %3d  %5.0f %5.0f" % (strip, *frame[strip]["travel"]))
         print_figures("whole frame (every pixel of %d strips x %d rows)"
                       % (FRAME_STRIPS, FRAME_ROWS), summary(frame))
     print_figures("bench sample (%d strips x %d rows)" % (len(SAMPLE), SAMPLE_ROWS),
