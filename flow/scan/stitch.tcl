@@ -272,7 +272,6 @@ if {$scan_in_count != [llength $scan_chains]} {
 # Connect
 # ----------------------------------------------------------------------------
 
-set buffer_master [$scan_db findMaster BUFx2_ASAP7_75t_R]
 set qn_nets 0
 
 set index 0
@@ -320,6 +319,10 @@ foreach chain $scan_chains {
     $port connect $port_net
   }
 
+  # the buffer takes the Vt flavour of the last flop
+  set flavour R
+  regexp {_ASAP7_75t_(R|L|SL)$} [[[lindex $flops end] getMaster] getName] -> flavour
+  set buffer_master [$scan_db findMaster BUFx2_ASAP7_75t_$flavour]
   set buffer [odb::dbInst_create $scan_block $buffer_master "scan_out_buf_$index"]
   if {$buffer eq "NULL"} {
     error "stitch.tcl: could not create scan_out_buf_$index"

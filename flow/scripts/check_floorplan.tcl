@@ -27,6 +27,9 @@ set chains_apb      1
 if {[info exists ::env(CORE_UTILIZATION)]} {
   set util_target $::env(CORE_UTILIZATION)
 }
+if {$util_target <= 1.0} {
+  set util_target [expr {100.0 * $util_target}]
+}
 if {[info exists ::env(SCAN_CHAINS_CLK)]} {
   set chains_clk $::env(SCAN_CHAINS_CLK)
 }
