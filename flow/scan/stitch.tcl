@@ -160,11 +160,79 @@ proc ::ouzel_scan::first_stage {name} {
   return [regexp {(^|[./])sync_s1($|[^0-9A-Za-z_]|_reg)} $name]
 }
 
+# Net driven by the port, directly or through buffers
+proc ::ouzel_scan::from_port {net port} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[$net getBTerms] ne "" && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+      return 1
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm A] getNet]
+        }
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return 0
+    }
+    set net $next
+  }
+  return 0
+}
+
+# Remove ties, buffers and inverters that drive nothing, and their drivers
+# in turn when those are left without loads
+proc ::ouzel_scan::sweep {candidates} {
+  while {[llength $candidates] > 0} {
+    set inst [lindex $candidates 0]
+    set candidates [lrange $candidates 1 end]
+    if {![regexp {^(TIEHI|TIELO|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    set orphans {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [$driver getInst] ne $inst} {
+            lappend candidates [$driver getInst]
+          }
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        lappend orphans $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $orphans {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Scan flip-flops by domain
 # ----------------------------------------------------------------------------
 
-set scan_en_net [[$scan_block findBTerm scan_en] getNet]
+set scan_en_net    [[$scan_block findBTerm scan_en] getNet]
+set parked_drivers {}
 set scan_flops  [dict create clk {} apb_clk {}]
 set scan_names  [dict create]
 
@@ -172,9 +240,13 @@ foreach inst [$scan_block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
     continue
   }
+  # SI may sit on a buffered branch of scan_en if the flow repaired it
   set si_net [[$inst findITerm SI] getNet]
   if {$si_net ne "NULL" && $si_net ne $scan_en_net} {
-    error "stitch.tcl: [$inst getName] SI is already on [$si_net getName], the block is stitched"
+    if {![::ouzel_scan::from_port $si_net scan_en]} {
+      error "stitch.tcl: [$inst getName] SI is already on [$si_net getName], the block is stitched"
+    }
+    lappend parked_drivers [$si_net getFirstOutput]
   }
   if {![$inst isPlaced]} {
     error "stitch.tcl: [$inst getName] is not placed, run after global placement"
@@ -332,48 +404,18 @@ foreach chain $scan_chains {
   $buffer setLocation {*}[[lindex $flops end] getLocation]
   $buffer setPlacementStatus PLACED
 
-  # remove tie cells and buffers that now drive nothing
-  while {[llength $dropped] > 0} {
-    set inst [lindex $dropped 0]
-    set dropped [lrange $dropped 1 end]
-    if {![regexp {^(TIEHI|TIELO|BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set loads 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL"} {
-        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-      }
-    }
-    if {$loads > 0} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isInputSignal] && $net ne "NULL"} {
-        foreach driver [$net getITerms] {
-          if {[$driver isOutputSignal]} {
-            lappend dropped [$driver getInst]
-          }
-        }
-      }
-    }
-    set orphans {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend orphans [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $inst
-    foreach net $orphans {
-      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-      }
-    }
-  }
+  ::ouzel_scan::sweep $dropped
   incr index
 }
+
+# scan_en buffers that served only the parked SI pins
+set parked_insts {}
+foreach iterm [lsort -unique $parked_drivers] {
+  if {$iterm ne "NULL"} {
+    lappend parked_insts [$iterm getInst]
+  }
+}
+::ouzel_scan::sweep [lsort -unique $parked_insts]
 
 # ----------------------------------------------------------------------------
 # Report
