@@ -2,10 +2,6 @@
 # stitch.tcl   Stitch the scan chains by location
 # ============================================================================
 
-# Sourced in an OpenROAD session after global placement, with swap.tcl already
-# run on the block. Chain c runs from scan_in[c] to scan_out[c]; the clk chains
-# come first, south to north, and the apb_clk chains last.
-
 set scan_block [ord::get_db_block]
 set scan_db    [ord::get_db]
 set scan_dbu   [$scan_block getDbUnitsPerMicron]
@@ -306,6 +302,8 @@ dict for {domain insts} $scan_flops {
 # Chains
 # ----------------------------------------------------------------------------
 
+# Chain c runs from scan_in[c] to scan_out[c]. The clk chains come first,
+# south to north, because the shift constraints expect apb_clk on the last.
 set scan_chains {}
 foreach {domain count} [list clk $chains_clk apb_clk $chains_apb] {
   set units [dict get $scan_units $domain]

@@ -2,10 +2,6 @@
 # swap.tcl   Swap plain flip-flops for scan flip-flops
 # ============================================================================
 
-# Sourced in an OpenROAD session with the floorplanned block loaded. Every
-# DFFHQNx1/x2/x3 becomes an SDFHx1 of the same Vt flavour and name, with D, CLK
-# and QN kept, SE on scan_en and SI parked on scan_en until stitch.tcl runs.
-
 set scan_block [ord::get_db_block]
 set scan_db    [ord::get_db]
 
@@ -87,6 +83,7 @@ foreach entry $swap_list {
       $iterm connect $net
     }
   }
+  # SI waits on scan_en until stitch.tcl gives it its chain
   [$scan_inst findITerm SE] connect $scan_en_net
   [$scan_inst findITerm SI] connect $scan_en_net
 
