@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+# =============================================================================
+# run_unit.py   Builds and runs the datapath unit tests against reference.py
+# =============================================================================
+"""Usage: run_unit.py [unit ...]   (units: sine rotate seam project front)"""
+
+import os
+import pathlib
+import random
+import subprocess
+import sys
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parents[2]
+BUILD = ROOT / "build" / "datapath" / "unit"
+sys.path.insert(0, str(HERE))
+
+import reference as ref  # noqa: E402
+
+COMMON = ["rtl/ouzel_pkg.sv", "tests/models/ICGx1_ASAP7_75t_R.v", "rtl/ouzel_clock_gate.sv",
+          "rtl/ouzel_booth_enc.sv", "rtl/ouzel_booth_pp.sv", "rtl/ouzel_csa_level.sv",
+          "rtl/ouzel_csa_tree.sv"]
+SOURCES = {
+    "sine": ["rtl/ouzel_sine_rom.sv", "rtl/ouzel_sine_interp_head.sv", "rtl/ouzel_sine.sv"],
+    "rotate": ["rtl/ouzel_rotate.sv"],
+    "seam": ["tests/unit/datapath/fakeram7_256x32.sv", "rtl/ouzel_seam_ram.sv", "rtl/ouzel_seam.sv"],
+    "project": ["rtl/ouzel_horner_product.sv", "rtl/ouzel_horner_round.sv",
+                "rtl/ouzel_project_offset.sv", "rtl/ouzel_project_place.sv", "rtl/ouzel_project.sv"],
+}
+SOURCES["front"] = (["rtl/ouzel_desc.sv", "rtl/ouzel_issue.sv", "rtl/ouzel_passq.sv"]
+                    + SOURCES["sine"] + SOURCES["rotate"] + SOURCES["seam"] + SOURCES["project"])
+
+
+class Failure(Exception):
+    pass
+
+
+def build(unit, defines=()):
+    folder = BUILD / unit
+    folder.mkdir(parents=True, exist_ok=True)
+    files = [str(ROOT / f) for f in COMMON + SOURCES[unit]] + [str(HERE / f"tb_{unit}.sv")]
+    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", f"tb_{unit}", "-Mdir", str(folder), "-o", f"tb_{unit}"] + list(defines) + files
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise Failure(f"{unit}: build failed\n{result.stderr[-3000:]}")
+    return folder / f"tb_{unit}"
+
+
+def simulate(binary, args, seed):
+    command = [str(binary), f"+verilator+seed+{seed}"] + args
+    result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+    if result.returncode != 0 or "DONE" not in result.stdout or "FAIL" in result.stdout:
+        raise Failure(f"{binary.name}: simulation failed\n{result.stdout[-3000:]}{result.stderr[-2000:]}")
+    return result.stdout
+
+
+def write_hex(path, words, digits):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write(f"{word:0{digits}x}\n")
+
+
+def compare(unit, expected, actual):
+    if len(actual) != len(expected):
+        raise Failure(f"{unit}: {len(actual)} results for {len(expected)} inputs")
+    bad = [k for k, (e, a) in enumerate(zip(expected, actual)) if e != a]
+    if bad:
+        k = bad[0]
+        raise Failure(f"{unit}: {len(bad)} of {len(expected)} differ, first at item {k}: "
+                      f"expected {expected[k]}, got {actual[k]}")
+    print(f"PASS {unit}: {len(expected)} items bit-exact")
+
+
+# -----------------------------------------------------------------------------
+# sine
+# -----------------------------------------------------------------------------
+
+def test_sine(seed):
+    rng = random.Random(seed)
+    corners = [0, 1, 63, 64, (1 << 22) - 1, 1 << 22, (1 << 22) + 1, (2 << 22) - 64,
+               2 << 22, 3 << 22, (1 << 24) - 1, (1 << 24) - 64, 1 << 16, (1 << 16) - 1]
+    for q in range(4):
+        for i in range(65):
+            corners += [((q << 22) + (i << 16)) % (1 << 24), ((q << 22) + (i << 16) - 1) % (1 << 24)]
+    phases = corners + [rng.randrange(1 << 24) for _ in range(6000)]
+    tags = [rng.randrange(8) for _ in phases]
+    folder = BUILD / "sine"
+    binary = build("sine")
+    write_hex(folder / "stim.hex", [p | t << 24 for p, t in zip(phases, tags)], 8)
+    simulate(binary, [f"+stim={folder / 'stim.hex'}", f"+out={folder / 'out.txt'}",
+                      f"+count={len(phases)}"], seed)
+    expected = []
+    for p, t in zip(phases, tags):
+        s, c = ref.sin_cos(p)
+        parity = 0x1FF if t & 1 else 0
+        expected.append((s < 0, abs(s), c < 0, abs(c), t >> 1 & 1, t >> 2 & 1, parity))
+    actual = []
+    for line in open(folder / "out.txt"):
+        sn, sv, cn, cv, last, first, par = line.split()
+        actual.append((int(sn) == 1, int(sv), int(cn) == 1, int(cv), int(last), int(first),
+                       int(par, 16)))
+    # a zero result may leave with either sign flag
+    actual = [(a[0] and a[1] != 0,) + a[1:2] + (a[2] and a[3] != 0,) + a[3:] for a in actual]
+    expected = [(e[0] and e[1] != 0,) + e[1:2] + (e[2] and e[3] != 0,) + e[3:] for e in expected]
+    compare("sine", expected, actual)
+
+
+# -----------------------------------------------------------------------------
+# rotate
+# -----------------------------------------------------------------------------
+
+EXTREMES = [-32768, -32767, -16384, -1, 0, 1, 16384, 32766, 32767]
+
+
+def component(rng):
+    return rng.choice(EXTREMES) if rng.random() < 0.3 else rng.randrange(-32768, 32768)
+
+
+def magnitude(rng):
+    return rng.choice([0, 1, 2, 16383, 23170, 32766, 32767]) if rng.random() < 0.3 else rng.randrange(32768)
+
+
+def test_rotate(seed):
+    rng = random.Random(seed)
+    events = []
+    expected = []
+    previous = 0
+    for row in range(700):
+        parity = row & 1
+        vectors = [component(rng) for _ in range(9)]
+        load = 1 << 159 | parity << 158
+        for k, value in enumerate(vectors):
+            load |= (value & 0xFFFF) << 16 * k
+        pixels = []
+        for column in range(rng.randrange(1, 17)):
+            sin_l = magnitude(rng) * rng.choice([-1, 1])
+            cos_l = magnitude(rng) * rng.choice([-1, 1])
+            if rng.random() < 0.05:
+                sin_l = -0
+            last, first = rng.randrange(2), rng.randrange(2)
+            word = parity << 158 | first << 33 | last << 32 | (cos_l < 0) << 31 | abs(cos_l) << 16 \
+                | (sin_l < 0) << 15 | abs(sin_l)
+            pixels.append(word)
+            a, b, c = vectors[0:3], vectors[3:6], vectors[6:9]
+            v = ref.rotate(a, b, c, sin_l, cos_l)
+            expected.append((tuple(x & 0xFFFF for x in v), last, first))
+        # the load may come before the last pixels of the row ahead, which
+        # have the other parity
+        position = len(events) - min(rng.randrange(0, 4), previous)
+        events.insert(position, load)
+        events += pixels
+        previous = len(pixels)
+    folder = BUILD / "rotate"
+    binary = build("rotate")
+    write_hex(folder / "stim.hex", events, 40)
+    simulate(binary, [f"+stim={folder / 'stim.hex'}", f"+out={folder / 'out.txt'}",
+                      f"+count={len(events)}", f"+pixels={len(expected)}"], seed)
+    actual = []
+    for line in open(folder / "out.txt"):
+        vx, vy, vz, last, first = line.split()
+        actual.append(((int(vx, 16), int(vy, 16), int(vz, 16)), int(last), int(first)))
+    compare("rotate", expected, actual)
+
+
+TESTS = {"sine": test_sine, "rotate": test_rotate}
+
+
+def main():
+    units = sys.argv[1:] or list(TESTS)
+    seed = int(os.environ.get("SEED", "1"))
+    failed = 0
+    for unit in units:
+        try:
+            TESTS[unit](seed)
+        except (Failure, subprocess.TimeoutExpired, OSError) as error:
+            print(f"FAIL {error}")
+            failed += 1
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
