@@ -163,7 +163,133 @@ def test_rotate(seed):
     compare("rotate", expected, actual)
 
 
-TESTS = {"sine": test_sine, "rotate": test_rotate}
+# -----------------------------------------------------------------------------
+# seam
+# -----------------------------------------------------------------------------
+
+def test_seam(seed):
+    rng = random.Random(seed)
+    recips = [0, 1, 255, 256, 1000, 4096, 20000, 32768, 65535]
+    table = []
+    for _ in range(256):
+        offset = rng.choice(EXTREMES) if rng.random() < 0.2 else rng.randrange(-32768, 32768)
+        recip = rng.choice(recips) if rng.random() < 0.4 else rng.randrange(65536)
+        table.append((recip << 16) | (offset & 0xFFFF))
+    vectors = []
+    for _ in range(8000):
+        v = [component(rng) for _ in range(3)]
+        word = table[ref.seam_bin(v)]
+        if rng.random() < 0.5:
+            # near the seam offset, so that all three pass cases occur
+            v[0] = ref.clamp(ref.signed(word, 16) + rng.randrange(-600, 600), -32768, 32767)
+        vectors.append(v)
+    tags = [rng.randrange(4) for _ in vectors]
+    folder = BUILD / "seam"
+    binary = build("seam")
+    write_hex(folder / "table.hex", table, 8)
+    write_hex(folder / "stim.hex", [(v[0] & 0xFFFF) | (v[1] & 0xFFFF) << 16 | (v[2] & 0xFFFF) << 32
+                                    | t << 48 for v, t in zip(vectors, tags)], 16)
+    simulate(binary, [f"+table={folder / 'table.hex'}", f"+stim={folder / 'stim.hex'}",
+                      f"+out={folder / 'out.txt'}", f"+count={len(vectors)}"], seed)
+    expected = []
+    for v, t in zip(vectors, tags):
+        w = ref.seam_weight(v, table[ref.seam_bin(v)])
+        expected.append((tuple(x & 0xFFFF for x in v), w, int(w == 256), int(w == 0), t & 1, t >> 1))
+    actual = []
+    for line in open(folder / "out.txt"):
+        vx, vy, vz, w, only0, only1, last, first = line.split()
+        actual.append(((int(vx, 16), int(vy, 16), int(vz, 16)), int(w), int(only0), int(only1),
+                       int(last), int(first)))
+    kinds = [sum(1 for e in expected if e[1] == 256), sum(1 for e in expected if e[1] == 0)]
+    print(f"seam: {kinds[0]} lens-0 only, {kinds[1]} lens-1 only, "
+          f"{len(expected) - sum(kinds)} two-pass pixels")
+    compare("seam", expected, actual)
+
+
+# -----------------------------------------------------------------------------
+# project
+# -----------------------------------------------------------------------------
+
+def lens_config(rng, terms, style):
+    """Coefficients, centres and tile counts of both lenses."""
+    if style in ("plain", "edge"):
+        # a lens-like fit: P near 2^18 (a radius of about 1000 pixels), small
+        # higher terms, and the centre near the middle of the image, which is
+        # smaller than the circle in the edge style
+        tiles = [rng.randrange(250, 370), rng.randrange(250, 370)]
+        if style == "edge":
+            tiles = [rng.randrange(100, 200), rng.randrange(100, 200)]
+        coef = [[rng.randrange(150000, 250000)] + [rng.randrange(-20000, 20000) for _ in range(terms - 1)]
+                for _ in range(2)]
+        cx = [4 * tiles[0] * 32 + rng.randrange(-2000, 2000) for _ in range(2)]
+        cy = [4 * tiles[1] * 32 + rng.randrange(-2000, 2000) for _ in range(2)]
+    else:
+        tiles = [rng.choice([1, 2, 511, rng.randrange(1, 512)]) for _ in range(2)]
+        coef = [[rng.choice([-524288, 524287, 0, 1, -1]) if rng.random() < 0.4
+                 else rng.randrange(-524288, 524288) for _ in range(terms)] for _ in range(2)]
+        cx = [rng.randrange(1 << 17) for _ in range(2)]
+        cy = [rng.randrange(1 << 17) for _ in range(2)]
+    return coef, cx, cy, tiles
+
+
+def project_case(seed, terms, style):
+    rng = random.Random(seed * 10 + terms)
+    coef, cx, cy, tiles = lens_config(rng, terms, style)
+    passes = []
+    expected = []
+    for _ in range(6000):
+        v = [component(rng) for _ in range(3)]
+        lens = rng.randrange(2)
+        x, y, z = ref.lens_frame(v, lens)
+        u = 32768 - x
+        neg, one, two = ref.booth_digits(u, 18)
+        w, kind, last, first = rng.randrange(257), rng.randrange(3), rng.randrange(2), rng.randrange(2)
+        # y' and z' reach the unit already in the lens frame
+        passes.append(first << 71 | last << 70 | kind << 68 | w << 59 | lens << 58 | (neg & 0xFF) << 50
+                      | one << 41 | two << 32 | (y & 0xFFFF) << 16 | (z & 0xFFFF))
+        sx, sy = ref.project(v, lens, coef[lens], cx[lens], cy[lens], tiles[0], tiles[1])
+        expected.append((lens, sx, sy, w, kind, last, first))
+    folder = BUILD / f"project{terms}"
+    folder.mkdir(parents=True, exist_ok=True)
+    config = [c & 0xFFFFF for row in coef for c in row] + cx + cy + tiles
+    write_hex(folder / "config.hex", config, 8)
+    write_hex(folder / "stim.hex", passes, 24)
+    return folder, expected
+
+
+def coverage(expected, folder):
+    config = [int(line, 16) for line in open(folder / "config.hex")]
+    xmax, ymax = (8 * config[-2] - 1) * 32, (8 * config[-1] - 1) * 32
+    low = sum(1 for e in expected if e[1] == 0 or e[2] == 0)
+    high = sum(1 for e in expected if e[1] == xmax or e[2] == ymax)
+    return f"{low} clamped at 0 and {high} at the limit, of {len(expected)}"
+
+
+def test_project(seed):
+    for terms in (5, 4, 6):
+        binary = build_terms(terms)
+        for style in ("plain", "edge", "extreme"):
+            folder, expected = project_case(seed, terms, style)
+            simulate(binary, [f"+config={folder / 'config.hex'}", f"+stim={folder / 'stim.hex'}",
+                              f"+out={folder / 'out.txt'}", f"+count={len(expected)}"], seed)
+            actual = [tuple(int(f) for f in line.split()) for line in open(folder / "out.txt")]
+            print(f"project: {terms} terms, {style} lens, {coverage(expected, folder)}")
+            compare(f"project {terms} terms {style}", expected, actual)
+
+
+def build_terms(terms):
+    folder = BUILD / f"project{terms}"
+    folder.mkdir(parents=True, exist_ok=True)
+    files = [str(ROOT / f) for f in COMMON + SOURCES["project"]] + [str(HERE / "tb_project.sv")]
+    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "tb_project", f"-GTERMS={terms}", "-Mdir", str(folder), "-o", "tb_project"] + files
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise Failure(f"project: build failed\n{result.stderr[-3000:]}")
+    return folder / "tb_project"
+
+
+TESTS = {"sine": test_sine, "rotate": test_rotate, "seam": test_seam, "project": test_project}
 
 
 def main():
