@@ -353,6 +353,18 @@ foreach chain $scan_chains {
   if {$source eq "NULL"} {
     error "stitch.tcl: scan_in\[$index\] has no net"
   }
+
+  # start behind the port buffer if the flow has already placed one
+  set sinks [$source getITerms]
+  while {[llength $sinks] == 1 && [regexp {^BUF} [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+    set output [[[lindex $sinks 0] getInst] findITerm Y]
+    if {[$output getNet] eq "NULL"} {
+      break
+    }
+    set source [$output getNet]
+    set sinks  [$source getITerms]
+    set sinks  [lsearch -all -inline -not -exact $sinks $output]
+  }
   foreach inst $flops {
     set si [$inst findITerm SI]
     $si disconnect
@@ -366,14 +378,28 @@ foreach chain $scan_chains {
     }
   }
 
-  # scan_out: drop the constant that synthesis left, then buffer the last QN
+  # scan_out: keep the port buffer if there is one, drop the constant that
+  # synthesis left, and drive the port from the last QN through a buffer
   set port [$scan_block findBTerm "scan_out\[$index\]"]
   set port_net [$port getNet]
   set dropped {}
+  set buffer ""
   if {$port_net ne "NULL" && [llength [$port_net getBTerms]] == 1} {
     foreach iterm [$port_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend dropped [$iterm getInst]
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {$buffer eq "" && [regexp {^BUF} [[$driver getMaster] getName]] && [llength [$port_net getITerms]] == 1} {
+        set buffer $driver
+        set input [$buffer findITerm A]
+        set old_net [$input getNet]
+        $input disconnect
+        if {$old_net ne "NULL" && [$old_net getFirstOutput] ne "NULL"} {
+          lappend dropped [[$old_net getFirstOutput] getInst]
+        }
+      } else {
+        lappend dropped $driver
         $iterm disconnect
       }
     }
@@ -389,18 +415,20 @@ foreach chain $scan_chains {
     $port connect $port_net
   }
 
-  # the buffer takes the Vt flavour of the last flop
-  set flavour R
-  regexp {_ASAP7_75t_(R|L|SL)$} [[[lindex $flops end] getMaster] getName] -> flavour
-  set buffer_master [$scan_db findMaster BUFx2_ASAP7_75t_$flavour]
-  set buffer [odb::dbInst_create $scan_block $buffer_master "scan_out_buf_$index"]
-  if {$buffer eq "NULL"} {
-    error "stitch.tcl: could not create scan_out_buf_$index"
+  # a new buffer takes the Vt flavour of the last flop
+  if {$buffer eq ""} {
+    set flavour R
+    regexp {_ASAP7_75t_(R|L|SL)$} [[[lindex $flops end] getMaster] getName] -> flavour
+    set buffer_master [$scan_db findMaster BUFx2_ASAP7_75t_$flavour]
+    set buffer [odb::dbInst_create $scan_block $buffer_master "scan_out_buf_$index"]
+    if {$buffer eq "NULL"} {
+      error "stitch.tcl: could not create scan_out_buf_$index"
+    }
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[[lindex $flops end] getLocation]
+    $buffer setPlacementStatus PLACED
   }
   [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $port_net
-  $buffer setLocation {*}[[lindex $flops end] getLocation]
-  $buffer setPlacementStatus PLACED
 
   ::ouzel_scan::sweep $dropped
   incr index
