@@ -4,6 +4,7 @@
 # =============================================================================
 """Usage: run_unit.py [unit ...]   (units: sine rotate seam project front)"""
 
+import math
 import os
 import pathlib
 import random
@@ -289,7 +290,125 @@ def build_terms(terms):
     return folder / "tb_project"
 
 
-TESTS = {"sine": test_sine, "rotate": test_rotate, "seam": test_seam, "project": test_project}
+# -----------------------------------------------------------------------------
+# front: descriptor FIFO to X2
+# -----------------------------------------------------------------------------
+
+def q15(value):
+    return ref.clamp(math.floor(value * 32768 + 0.5), -32768, 32767)
+
+
+def rotation(rng):
+    """A random rotation matrix, columns R e_x, R e_y, R e_z."""
+    a, b, c, d = (rng.gauss(0, 1) for _ in range(4))
+    n = math.sqrt(a * a + b * b + c * c + d * d)
+    a, b, c, d = a / n, b / n, c / n, d / n
+    return [[a * a + b * b - c * c - d * d, 2 * (b * c - a * d), 2 * (b * d + a * c)],
+            [2 * (b * c + a * d), a * a - b * b + c * c - d * d, 2 * (c * d - a * b)],
+            [2 * (b * d - a * c), 2 * (c * d + a * b), a * a - b * b - c * c + d * d]]
+
+
+def front_frame(rng, terms, strips, rows, table_style):
+    coef, cx, cy, tiles = lens_config(rng, terms, "edge")
+    origin, step = rng.randrange(1 << 24), rng.randrange(1 << 24) // 64
+    cfg = [strips, rows, origin, step, tiles[0], tiles[1], cx[0], cx[1], cy[0], cy[1]]
+    cfg += [c & 0xFFFFF for lens in range(2) for c in coef[lens]]
+    if table_style == "mixed":
+        table = [(rng.randrange(1200, 2000) << 16) | (rng.randrange(-3000, 3000) & 0xFFFF) for _ in range(256)]
+    elif table_style == "plain":
+        table = [(65535 << 16) | 0x8000] * 256
+    else:
+        table = [0] * 256
+    descriptors = []
+    vectors = {}
+    for strip in range(strips):
+        for row in range(rows):
+            r = rotation(rng)
+            lat = math.radians(rng.uniform(-80, 80))
+            a = [q15(math.cos(lat) * r[k][0]) for k in range(3)]
+            b = [q15(math.cos(lat) * r[k][1]) for k in range(3)]
+            c = [q15(math.sin(lat) * r[k][2]) for k in range(3)]
+            word = row << 144
+            for k, value in enumerate(a + b + c):
+                word |= (value & 0xFFFF) << 16 * k
+            descriptors.append(word)
+            vectors[strip, row] = (a, b, c)
+    expected = []
+    for strip in range(strips):
+        for row in range(rows):
+            a, b, c = vectors[strip, row]
+            for column in range(16):
+                phase = ref.column_phase(origin, step, 16 * strip + column)
+                sin_l, cos_l = ref.sin_cos(phase)
+                v = ref.rotate(a, b, c, sin_l, cos_l)
+                w = ref.seam_weight(v, table[ref.seam_bin(v)])
+                for lens, kind in ref.passes(w):
+                    sx, sy = ref.project(v, lens, coef[lens], cx[lens], cy[lens], tiles[0], tiles[1])
+                    expected.append((lens, sx, sy, w, kind, int(column == 15),
+                                     int(strip == 0 and row == 0 and column == 0)))
+    return cfg, table, descriptors, expected
+
+
+def front_run(seed, terms, credits, strips, rows, table_style, holds, gaps, wrong):
+    rng = random.Random(seed)
+    cfg, table, descriptors, expected = front_frame(rng, terms, strips, rows, table_style)
+    folder = BUILD / f"front{terms}_{credits}"
+    folder.mkdir(parents=True, exist_ok=True)
+    files = [str(ROOT / f) for f in COMMON + SOURCES["front"]] + [str(HERE / "tb_front.sv")]
+    binary = folder / "tb_front"
+    if not binary.exists():
+        command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "--top-module", "tb_front", f"-GTERMS={terms}", f"-GCREDITS={credits}",
+                   "-Mdir", str(folder), "-o", "tb_front"] + files
+        result = subprocess.run(command, capture_output=True, text=True)
+        if result.returncode != 0:
+            raise Failure(f"front: build failed\n{result.stderr[-3000:]}")
+    write_hex(folder / "config.hex", cfg, 8)
+    write_hex(folder / "table.hex", table, 8)
+    write_hex(folder / "desc.hex", descriptors, 40)
+    out = simulate(binary, [f"+config={folder / 'config.hex'}", f"+table={folder / 'table.hex'}",
+                            f"+desc={folder / 'desc.hex'}", f"+out={folder / 'out.txt'}",
+                            f"+descriptors={len(descriptors)}", f"+passes={len(expected)}",
+                            f"+holds={holds}", f"+gaps={gaps}", f"+wrong={wrong}"], seed)
+    stats = dict(zip(*[iter(out.split("STATS")[1].split())] * 2))
+    rows_out = [tuple(int(f) for f in line.split()) for line in open(folder / "out.txt")]
+    actual = [r[1:] for r in rows_out]
+    cycles = rows_out[-1][0] - rows_out[0][0] + 1 if rows_out else 0
+    return expected, actual, cycles, int(stats["max_queue"]), stats
+
+
+def test_front(seed):
+    # mixed traffic with holds, descriptor gaps and out-of-sequence descriptors
+    for terms in (5, 4, 6):
+        expected, actual, cycles, queue, _ = front_run(seed, terms, 9, 4, 7, "mixed", 20, 25, 10)
+        seam = sum(1 for e in expected if e[4] == ref.KIND_SECOND)
+        print(f"front: {terms} terms, {len(expected)} passes ({seam} seam pixels), "
+              f"{cycles} cycles, queue up to {queue}")
+        compare(f"front {terms} terms", expected, actual)
+    # plain traffic runs one pass a cycle with 9 credits, and 8 are too few
+    for credits in (8, 9):
+        expected, actual, cycles, queue, _ = front_run(seed, 5, credits, 2, 6, "plain", 0, 0, 0)
+        compare(f"front plain, {credits} credits", expected, actual)
+        print(f"front: plain, {credits} credits, {len(expected)} passes in {cycles} cycles")
+        if credits == 9 and cycles != len(expected):
+            raise Failure(f"front: plain traffic took {cycles} cycles for {len(expected)} passes")
+        if credits == 8 and cycles == len(expected):
+            raise Failure("front: 8 credits already give one pass a cycle, the count is oversized")
+    # seam-only traffic keeps Q busy every cycle and the queue within its 8 entries
+    expected, actual, cycles, queue, stats = front_run(seed, 5, 9, 2, 6, "seam", 0, 0, 0)
+    compare("front seam-only", expected, actual)
+    accept, issue, first = int(stats["accept"]), int(stats["issue"]), int(stats["pass"])
+    print(f"front: first descriptor accepted in cycle {accept}, I1 valid in {issue}, X2 valid in {first}: "
+          f"{first - issue + 1} stages from I1 to X2")
+    if first - issue + 1 != 19:
+        raise Failure(f"front: {first - issue + 1} stages from I1 to X2, the plan has 19")
+    print(f"front: seam-only, {len(expected)} passes in {cycles} cycles, queue up to {queue}")
+    if cycles != len(expected):
+        raise Failure(f"front: seam-only traffic took {cycles} cycles for {len(expected)} passes")
+
+
+TESTS = {"sine": test_sine, "rotate": test_rotate, "seam": test_seam, "project": test_project,
+         "front": test_front}
 
 
 def main():
