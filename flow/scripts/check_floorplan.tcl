@@ -408,10 +408,11 @@ set sides_checked 0
 foreach inst $macros {
   set bbox [box [$inst getBBox]]
   lassign $bbox x0 y0 x1 y1
+  # the halo holds distances (left, bottom, right, top) after orientation
   set halo [$inst getTransformedHalo]
   if {$halo ne "NULL"} {
-    lassign [box $halo] hx0 hy0 hx1 hy1
-    set reach [dict create west [expr {$x0 - $hx0}] south [expr {$y0 - $hy0}] east [expr {$hx1 - $x1}] north [expr {$hy1 - $y1}]]
+    lassign [box $halo] left bottom right top
+    set reach [dict create west $left south $bottom east $right north $top]
   } else {
     set reach [dict create west 0 south 0 east 0 north 0]
   }
