@@ -36,6 +36,10 @@ class Failure(Exception):
     pass
 
 
+# testbenches built by this run, so a stale binary is never reused
+BUILT = set()
+
+
 def build(unit, defines=()):
     folder = BUILD / unit
     folder.mkdir(parents=True, exist_ok=True)
@@ -356,7 +360,8 @@ def front_run(seed, terms, credits, strips, rows, table_style, holds, gaps, wron
     folder.mkdir(parents=True, exist_ok=True)
     files = [str(ROOT / f) for f in COMMON + SOURCES["front"]] + [str(HERE / "tb_front.sv")]
     binary = folder / "tb_front"
-    if not binary.exists():
+    if folder not in BUILT:
+        BUILT.add(folder)
         command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "--top-module", "tb_front", f"-GTERMS={terms}", f"-GCREDITS={credits}",
                    "-Mdir", str(folder), "-o", "tb_front"] + files
