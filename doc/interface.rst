@@ -212,6 +212,9 @@ The source coordinates are::
     XMAX = (8 * TILES_X - 1) * 32
     YMAX = (8 * TILES_Y - 1) * 32
 
+Each source image shows the scene with +y' to the right and +z' up, the
+same for both lenses, so neither image is mirrored in the output.
+
 3.6 Bilinear filter
 -------------------
 
@@ -266,7 +269,7 @@ Bits        Field
 ------------
 
 A frame takes ``OUT_STRIPS * OUT_ROWS`` descriptors, in the order of the
-raster of 3.1. The expected row index starts at 0, counts up with every
+raster of 3.1. All 16 bits of the row index are compared. The expected row index starts at 0, counts up with every
 accepted descriptor that matches it, and returns to 0 after
 ``OUT_ROWS - 1``. ``desc_ready`` is high only while a frame runs, the core
 is out of reset, the descriptor FIFO (4 entries) has room and the frame
@@ -389,7 +392,8 @@ A write to CONTROL with bit 0 clear is accepted and does nothing.
 7.3 Frame start and end
 -----------------------
 
-A write of 1 to START sets BUSY and sends a start request to the core. On
+``OUT_STRIPS`` and ``OUT_ROWS`` must not be 0 at START, because such a
+frame has no end. A write of 1 to START sets BUSY and sends a start request to the core. On
 the request the core copies the configuration, clears the counters and
 ERRORS, invalidates both tile caches, resets its strip and row counters and
 starts to accept descriptors. The frame ends when the last pixel of the
