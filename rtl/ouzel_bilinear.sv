@@ -33,13 +33,36 @@ module ouzel_bilinear (
   // ---------------------------------------------------------------------------
   // Channel interpolation, (a * (32 - f) + b * f + 16) >> 5
   // ---------------------------------------------------------------------------
-  function automatic logic [9:0] lerp(input logic [9:0] a, input logic [9:0] b, input logic [4:0] f);
-    lerp = 10'((15'(a) * 15'(6'd32 - 6'(f)) + 15'(b) * 15'(f) + 15'd16) >> 5);
+  // Written as a plus the sum over i < 5 of 2^i (f[i] ? b : a), so the
+  // weights select rows of a carry-save tree instead of feeding a multiplier.
+  function automatic logic [29:0] compress(input logic [14:0] x, input logic [14:0] y, input logic [14:0] z);
+    logic [14:0] sum;
+    logic [14:0] carry;
+    sum      = x ^ y ^ z;
+    carry    = ((x & y) | (x & z) | (y & z)) << 1;
+    compress = {carry, sum};
   endfunction
 
-  function automatic logic [29:0] lerp_pixel(input logic [29:0] a, input logic [29:0] b, input logic [4:0] f);
+  function automatic logic [9:0] lerp(input logic [9:0] a, input logic [9:0] b, input logic [4:0] f);
+    logic [14:0] row [6];
+    logic [29:0] l1a;
+    logic [29:0] l1b;
+    logic [29:0] l2;
+    logic [29:0] l3;
+    for (int i = 0; i < 5; i++)
+      row[i] = 15'(f[i] ? b : a) << i;
+    row[5] = 15'(a);
+
+    l1a  = compress(row[0], row[1], row[2]);
+    l1b  = compress(row[3], row[4], row[5]);
+    l2   = compress(l1a[14:0], l1a[29:15], l1b[14:0]);
+    l3   = compress(l2[14:0], l2[29:15], l1b[29:15]);
+    lerp = 10'((l3[14:0] + l3[29:15] + 15'd16) >> 5);
+  endfunction
+
+  function automatic logic [29:0] lerp_pixel(input logic [29:0] a, input logic [29:0] b, input logic [2:0][4:0] f);
     for (int c = 0; c < 3; c++)
-      lerp_pixel[10*c +: 10] = lerp(a[10*c +: 10], b[10*c +: 10], f);
+      lerp_pixel[10*c +: 10] = lerp(a[10*c +: 10], b[10*c +: 10], f[c]);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -65,10 +88,13 @@ module ouzel_bilinear (
   // ---------------------------------------------------------------------------
   // B1, horizontal
   // ---------------------------------------------------------------------------
+  // The vertical weight is kept in one copy per channel, so that each copy
+  // steers ten row selects.
   logic        bilinear_b1_valid;
   logic [29:0] bilinear_b1_top;
   logic [29:0] bilinear_b1_bot;
-  logic [4:0]  bilinear_b1_fy;
+  (* keep *)
+  logic [2:0][4:0] bilinear_b1_fy;
   logic [8:0]  bilinear_b1_w;
   logic [1:0]  bilinear_b1_kind;
   logic        bilinear_b1_last;
@@ -89,9 +115,9 @@ module ouzel_bilinear (
   end
 
   always_ff @(posedge b1_clk) begin
-    bilinear_b1_top <= lerp_pixel(d_p00, d_p10, d_fx);
-    bilinear_b1_bot <= lerp_pixel(d_p01, d_p11, d_fx);
-    bilinear_b1_fy  <= d_fy;
+    bilinear_b1_top <= lerp_pixel(d_p00, d_p10, {3{d_fx}});
+    bilinear_b1_bot <= lerp_pixel(d_p01, d_p11, {3{d_fx}});
+    bilinear_b1_fy  <= {3{d_fy}};
     bilinear_b1_w   <= d_w;
   end
 

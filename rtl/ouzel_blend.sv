@@ -5,31 +5,36 @@
 module ouzel_blend
   import ouzel_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_sync_n,
-  input  logic        scan_en,
-  input  logic        run,
+  input  logic             clk,
+  input  logic             rst_sync_n,
+  input  logic             scan_en,
+  input  logic             run,
 
   // filtered pass from B2
-  input  logic        b2_valid,
-  input  logic [29:0] b2_pixel,
-  input  logic [8:0]  b2_w,
-  input  logic [1:0]  b2_kind,
-  input  logic        b2_last,
-  input  logic        b2_first,
+  input  logic             b2_valid,
+  input  logic [29:0]      b2_pixel,
+  input  logic [8:0]       b2_w,
+  input  logic [1:0]       b2_kind,
+  input  logic             b2_last,
+  input  logic             b2_first,
 
-  // blended pixel to the output register
-  output logic        s_valid,
-  output logic [29:0] s_pixel,
-  output logic        s_last,
-  output logic        s_first
+  // blend as a carry-save pair per channel, added up in O
+  output logic             s_valid,
+  output logic [2:0][17:0] s_sum,
+  output logic [2:0][17:0] s_carry,
+  output logic             s_last,
+  output logic             s_first
 );
 
   // ---------------------------------------------------------------------------
-  // Channel blend, (w * a0 + (256 - w) * a1 + 128) >> 8
+  // Carry-save adder, three rows to two
   // ---------------------------------------------------------------------------
-  function automatic logic [9:0] mix(input logic [9:0] a0, input logic [9:0] a1, input logic [8:0] w);
-    mix = 10'((18'(a0) * 18'(w) + 18'(a1) * 18'(10'd256 - 10'(w)) + 18'd128) >> 8);
+  function automatic logic [35:0] compress(input logic [17:0] x, input logic [17:0] y, input logic [17:0] z);
+    logic [17:0] sum;
+    logic [17:0] carry;
+    sum      = x ^ y ^ z;
+    carry    = ((x & y) | (x & z) | (y & z)) << 1;
+    compress = {carry, sum};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -45,22 +50,63 @@ module ouzel_blend
   );
 
   // ---------------------------------------------------------------------------
-  // First pass hold and S register
+  // Row selects
   // ---------------------------------------------------------------------------
-  logic        first_pass;
-  logic [29:0] blend_s_lens0;
-  logic        blend_s_valid;
-  logic [29:0] blend_s_pixel;
-  logic        blend_s_last;
-  logic        blend_s_first;
-  logic [29:0] mixed;
+  // w * a0 + (256 - w) * a1 is the sum over i < 8 of 2^i (w[i] ? a0 : a1),
+  // plus a1. A single pass uses its own pixel for both operands, and w = 256
+  // uses the lens-0 result for both, so every item takes the same tree.
+  logic       first_pass;
+  logic       second_pass;
+  logic [7:0] row_select;
+  logic       base_select;
 
-  assign first_pass = b2_valid & (b2_kind == KIND_FIRST);
+  assign first_pass  = b2_valid & (b2_kind == KIND_FIRST);
+  assign second_pass = b2_kind == KIND_SECOND;
+  assign row_select  = {8{second_pass}} & (b2_w[7:0] | {8{b2_w[8]}});
+  assign base_select = second_pass & b2_w[8];
+
+  // ---------------------------------------------------------------------------
+  // Partial products and tree, per channel
+  // ---------------------------------------------------------------------------
+  logic [29:0]      blend_s_lens0;
+  logic [2:0][17:0] tree_sum;
+  logic [2:0][17:0] tree_carry;
 
   always_comb begin
-    for (int c = 0; c < 3; c++)
-      mixed[10*c +: 10] = mix(blend_s_lens0[10*c +: 10], b2_pixel[10*c +: 10], b2_w);
+    logic [17:0] row [9];
+    logic [35:0] l1a;
+    logic [35:0] l1b;
+    logic [35:0] l1c;
+    logic [35:0] l2a;
+    logic [35:0] l2b;
+    logic [35:0] l3;
+    logic [35:0] l4;
+    for (int c = 0; c < 3; c++) begin
+      for (int i = 0; i < 8; i++)
+        row[i] = 18'(row_select[i] ? blend_s_lens0[10*c +: 10] : b2_pixel[10*c +: 10]) << i;
+      row[8] = 18'(base_select ? blend_s_lens0[10*c +: 10] : b2_pixel[10*c +: 10]);
+
+      l1a = compress(row[0], row[1], row[2]);
+      l1b = compress(row[3], row[4], row[5]);
+      l1c = compress(row[6], row[7], row[8]);
+      l2a = compress(l1a[17:0], l1a[35:18], l1b[17:0]);
+      l2b = compress(l1b[35:18], l1c[17:0], l1c[35:18]);
+      l3  = compress(l2a[17:0], l2a[35:18], l2b[17:0]);
+      l4  = compress(l3[17:0], l3[35:18], l2b[35:18]);
+
+      tree_sum[c]   = l4[17:0];
+      tree_carry[c] = l4[35:18];
+    end
   end
+
+  // ---------------------------------------------------------------------------
+  // First pass hold and S register
+  // ---------------------------------------------------------------------------
+  logic             blend_s_valid;
+  logic [2:0][17:0] blend_s_sum;
+  logic [2:0][17:0] blend_s_carry;
+  logic             blend_s_last;
+  logic             blend_s_first;
 
   // the lens-0 result waits here for its second pass
   always_ff @(posedge s_clk) begin
@@ -81,11 +127,13 @@ module ouzel_blend
   end
 
   always_ff @(posedge s_clk) begin
-    blend_s_pixel <= (b2_kind == KIND_SECOND) ? mixed : b2_pixel;
+    blend_s_sum   <= tree_sum;
+    blend_s_carry <= tree_carry;
   end
 
   assign s_valid = blend_s_valid;
-  assign s_pixel = blend_s_pixel;
+  assign s_sum   = blend_s_sum;
+  assign s_carry = blend_s_carry;
   assign s_last  = blend_s_last;
   assign s_first = blend_s_first;
 

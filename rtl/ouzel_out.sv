@@ -8,11 +8,12 @@ module ouzel_out (
   input  logic        scan_en,
   input  logic        run,
 
-  // blended pixel from S
-  input  logic        s_valid,
-  input  logic [29:0] s_pixel,
-  input  logic        s_last,
-  input  logic        s_first,
+  // blended pixel from S, as a carry-save pair per channel
+  input  logic             s_valid,
+  input  logic [2:0][17:0] s_sum,
+  input  logic [2:0][17:0] s_carry,
+  input  logic             s_last,
+  input  logic             s_first,
 
   // AXI4-Stream master
   output logic [31:0] pix_tdata,
@@ -39,6 +40,14 @@ module ouzel_out (
   // ---------------------------------------------------------------------------
   // O, output register
   // ---------------------------------------------------------------------------
+  // O completes the blend with the carry-propagate add and the rounding.
+  logic [29:0] blended;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++)
+      blended[10*c +: 10] = 10'((s_sum[c] + s_carry[c] + 18'd128) >> 8);
+  end
+
   logic        o_clk;
   logic        out_o_valid;
   logic [29:0] out_o_pixel;
@@ -65,7 +74,7 @@ module ouzel_out (
   end
 
   always_ff @(posedge o_clk) begin
-    out_o_pixel <= s_pixel;
+    out_o_pixel <= blended;
   end
 
   // ---------------------------------------------------------------------------

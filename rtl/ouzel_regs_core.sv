@@ -84,17 +84,16 @@ module ouzel_regs_core
   logic        accept_start;
   logic        shadow_clk;
   logic        shadow_enable;
-  logic [20:0] frame_tiles;
+  logic [3:0]  frame_column;
+  logic [11:0] frame_row;
+  logic [11:0] row_next;
+  logic [8:0]  frame_strip;
   logic        frame_reached;
   logic        frame_end;
   logic        frame_busy_next;
-  logic [31:0] pixel_count;
-  logic [31:0] cycle_count;
-  logic [31:0] miss_count;
-  logic [31:0] prefetch_count;
-  logic [31:0] read_count;
-  logic [31:0] hold_count;
-  logic [31:0] drop_count;
+  logic [COUNTER_COUNT-1:0]       count_event;
+  logic [COUNTER_COUNT-1:0][31:0] count;
+  logic [COUNTER_COUNT-1:0]       count_low_full;
   logic        axi_error;
   logic        desc_error;
   logic [31:0] read_value;
@@ -213,22 +212,43 @@ module ouzel_regs_core
   // Frame start and end
   // ---------------------------------------------------------------------------
 
-  // The pixel target is ready one cycle after the copy, and the compare one
-  // cycle later, so the end test is blocked in the cycle of frame_start.
+  // The frame position is counted in columns, rows and strips rather than
+  // compared with 16 * strips * rows, which keeps a multiplier out of the
+  // path. The compare is registered, so the end test skips frame_start.
   assign frame_end       = frame_busy & ~frame_start & frame_reached & fill_idle;
   assign frame_busy_next = frame_start | (frame_busy & ~frame_end);
+  assign row_next        = frame_row + 12'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       frame_start   <= 1'b0;
       frame_busy    <= 1'b0;
-      frame_tiles   <= 21'd0;
       frame_reached <= 1'b0;
     end else begin
       frame_start   <= accept_start;
       frame_busy    <= frame_busy_next;
-      frame_tiles   <= 21'(cfg_out_strips * cfg_out_rows);
-      frame_reached <= pixel_count == {7'd0, frame_tiles, 4'd0};
+      frame_reached <= (frame_strip == cfg_out_strips) | (cfg_out_rows == 12'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      frame_column <= 4'd0;
+      frame_row    <= 12'd0;
+      frame_strip  <= 9'd0;
+    end else if (accept_start) begin
+      frame_column <= 4'd0;
+      frame_row    <= 12'd0;
+      frame_strip  <= 9'd0;
+    end else if (count_event[COUNTER_PIXEL]) begin
+      frame_column <= frame_column + 4'd1;
+      if (frame_column == 4'd15) begin
+        frame_row <= row_next;
+        if (row_next == cfg_out_rows) begin
+          frame_row   <= 12'd0;
+          frame_strip <= frame_strip + 9'd1;
+        end
+      end
     end
   end
 
@@ -236,37 +256,50 @@ module ouzel_regs_core
   // Counters and errors
   // ---------------------------------------------------------------------------
 
+  // Events are registered on entry, gated by the frame. Each counter is split
+  // in two halves, and the upper half steps on a registered flag that the
+  // lower half is all ones, to keep the carry chain to 16 bits.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      pixel_count    <= 32'd0;
-      cycle_count    <= 32'd0;
-      miss_count     <= 32'd0;
-      prefetch_count <= 32'd0;
-      read_count     <= 32'd0;
-      hold_count     <= 32'd0;
-      drop_count     <= 32'd0;
-      axi_error      <= 1'b0;
-      desc_error     <= 1'b0;
-    end else if (accept_start) begin
-      pixel_count    <= 32'd0;
-      cycle_count    <= 32'd0;
-      miss_count     <= 32'd0;
-      prefetch_count <= 32'd0;
-      read_count     <= 32'd0;
-      hold_count     <= 32'd0;
-      drop_count     <= 32'd0;
-      axi_error      <= 1'b0;
-      desc_error     <= 1'b0;
+      count_event <= '0;
     end else begin
-      if (frame_busy) begin
-        pixel_count    <= pixel_count + 32'(ev_pixel);
-        cycle_count    <= cycle_count + 32'd1;
-        miss_count     <= miss_count + 32'(ev_demand_miss);
-        prefetch_count <= prefetch_count + 32'(ev_prefetch);
-        read_count     <= read_count + 32'(ev_tile_read);
-        hold_count     <= hold_count + 32'(hold_active);
-        drop_count     <= drop_count + 32'(ev_desc_drop);
+      count_event[COUNTER_PIXEL]    <= frame_busy & ev_pixel;
+      count_event[COUNTER_CYCLE]    <= frame_busy;
+      count_event[COUNTER_MISS]     <= frame_busy & ev_demand_miss;
+      count_event[COUNTER_PREFETCH] <= frame_busy & ev_prefetch;
+      count_event[COUNTER_READ]     <= frame_busy & ev_tile_read;
+      count_event[COUNTER_HOLD]     <= frame_busy & hold_active;
+      count_event[COUNTER_DROP]     <= frame_busy & ev_desc_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      count          <= '0;
+      count_low_full <= '0;
+    end else if (accept_start) begin
+      count          <= '0;
+      count_low_full <= '0;
+    end else begin
+      for (int k = 0; k < COUNTER_COUNT; k++) begin
+        if (count_event[k]) begin
+          count[k][15:0]    <= count[k][15:0] + 16'd1;
+          count_low_full[k] <= count[k][15:0] == 16'hFFFE;
+          if (count_low_full[k])
+            count[k][31:16] <= count[k][31:16] + 16'd1;
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      axi_error  <= 1'b0;
+      desc_error <= 1'b0;
+    end else if (accept_start) begin
+      axi_error  <= 1'b0;
+      desc_error <= 1'b0;
+    end else begin
       if (ev_axi_error)
         axi_error <= 1'b1;
       if (ev_desc_drop)
@@ -274,18 +307,12 @@ module ouzel_regs_core
     end
   end
 
-  // one word of the snapshot, taken in a single cycle
+  // one word, taken in a single cycle
   always_comb begin
-    case (req_index[2:0])
-      3'd0:    read_value = pixel_count;
-      3'd1:    read_value = cycle_count;
-      3'd2:    read_value = miss_count;
-      3'd3:    read_value = prefetch_count;
-      3'd4:    read_value = read_count;
-      3'd5:    read_value = hold_count;
-      3'd6:    read_value = drop_count;
-      default: read_value = {30'd0, desc_error, axi_error};
-    endcase
+    if (req_index[2:0] == 3'd7)
+      read_value = {30'd0, desc_error, axi_error};
+    else
+      read_value = count[req_index[2:0]];
   end
 
 endmodule
