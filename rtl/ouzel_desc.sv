@@ -44,43 +44,63 @@ module ouzel_desc (
   // ---------------------------------------------------------------------------
   // Sequence check
   // ---------------------------------------------------------------------------
-  // The port arrives late in the cycle, so every flag that the push can
-  // change is formed from registers first and picked by the push at the end.
+  // The port arrives late in the cycle, so the row compare goes straight into
+  // desc_push_q, and the counters take the push one cycle later. Until then
+  // the state is read through the pending push, so a descriptor right behind
+  // is checked against the right row and the head is visible at once.
   logic        desc_ready_q;
+  logic        desc_push_q;
   logic [11:0] desc_expected_row;
   logic [8:0]  desc_strip;
   logic        desc_done;
-  logic        accept;
-  logic        match;
-  logic        push;
+  logic [2:0]  desc_write_pointer;
+  logic [2:0]  desc_read_pointer;
+
+  logic        pending_wrap;
+  logic [11:0] expected_row;
+  logic [8:0]  strip;
+  logic        done;
+  logic [2:0]  write_pointer;
   logic        row_wrap;
   logic        last_needed;
   logic        frame_empty;
+  logic        accept;
+  logic        match;
 
-  assign accept      = desc_valid & desc_ready_q;
-  assign match       = desc_data[159:144] == {4'd0, desc_expected_row};
-  assign push        = accept & match;
-  assign row_wrap    = desc_expected_row + 12'd1 == cfg_out_rows;
-  assign last_needed = row_wrap & (desc_strip + 9'd1 == cfg_out_strips);
+  assign pending_wrap  = desc_expected_row + 12'd1 == cfg_out_rows;
+  assign expected_row  = !desc_push_q ? desc_expected_row : pending_wrap ? 12'd0 : desc_expected_row + 12'd1;
+  assign strip         = desc_strip + 9'(desc_push_q & pending_wrap);
+  assign done          = desc_done | (desc_push_q & pending_wrap & (desc_strip + 9'd1 == cfg_out_strips));
+  assign write_pointer = desc_write_pointer + 3'(desc_push_q);
+
+  assign row_wrap    = expected_row + 12'd1 == cfg_out_rows;
+  assign last_needed = row_wrap & (strip + 9'd1 == cfg_out_strips);
   assign frame_empty = (cfg_out_strips == 9'd0) | (cfg_out_rows == 12'd0);
+  assign accept      = desc_valid & desc_ready_q;
+  assign match       = desc_data[159:144] == {4'd0, expected_row};
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      desc_expected_row <= 12'd0;
-      desc_strip        <= 9'd0;
-      desc_done         <= 1'b1;
-      ev_desc_drop      <= 1'b0;
+      desc_push_q        <= 1'b0;
+      desc_expected_row  <= 12'd0;
+      desc_strip         <= 9'd0;
+      desc_done          <= 1'b1;
+      desc_write_pointer <= 3'd0;
+      ev_desc_drop       <= 1'b0;
+    end else if (frame_start) begin
+      desc_push_q        <= 1'b0;
+      desc_expected_row  <= 12'd0;
+      desc_strip         <= 9'd0;
+      desc_done          <= frame_empty;
+      desc_write_pointer <= 3'd0;
+      ev_desc_drop       <= 1'b0;
     end else begin
-      ev_desc_drop <= accept & ~match;
-      if (frame_start) begin
-        desc_expected_row <= 12'd0;
-        desc_strip        <= 9'd0;
-        desc_done         <= frame_empty;
-      end else if (push) begin
-        desc_expected_row <= row_wrap ? 12'd0 : desc_expected_row + 12'd1;
-        desc_strip        <= desc_strip + 9'(row_wrap);
-        desc_done         <= desc_done | last_needed;
-      end
+      desc_push_q        <= accept & match;
+      desc_expected_row  <= expected_row;
+      desc_strip         <= strip;
+      desc_done          <= done;
+      desc_write_pointer <= write_pointer;
+      ev_desc_drop       <= accept & ~match;
     end
   end
 
@@ -92,26 +112,17 @@ module ouzel_desc (
   // accepted descriptor is written into the free entry at the write pointer,
   // and only a matching one moves the pointer, so a dropped one is never read.
   logic [DEPTH-1:0][143:0] desc_fifo_entry;
-  logic [2:0]              desc_write_pointer;
-  logic [2:0]              desc_read_pointer;
   logic [2:0]              read_pointer_next;
   logic [2:0]              count_after_read;
   logic                    read_advance;
 
   assign read_advance      = issue_pop & run;
   assign read_pointer_next = frame_start ? 3'd0 : desc_read_pointer + 3'(read_advance);
-  assign count_after_read  = desc_write_pointer - read_pointer_next;
+  assign count_after_read  = write_pointer - read_pointer_next;
 
   always_ff @(posedge clk) begin
     if (accept)
-      desc_fifo_entry[desc_write_pointer[1:0]] <= desc_data[143:0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n || frame_start)
-      desc_write_pointer <= 3'd0;
-    else if (push)
-      desc_write_pointer <= desc_write_pointer + 3'd1;
+      desc_fifo_entry[write_pointer[1:0]] <= desc_data[143:0];
   end
 
   always_ff @(posedge read_clk) begin
@@ -121,7 +132,7 @@ module ouzel_desc (
       desc_read_pointer <= read_pointer_next;
   end
 
-  assign desc_head_valid   = desc_write_pointer != desc_read_pointer;
+  assign desc_head_valid   = write_pointer != desc_read_pointer;
   assign desc_head_vectors = desc_fifo_entry[desc_read_pointer[1:0]];
 
   // ---------------------------------------------------------------------------
@@ -142,9 +153,9 @@ module ouzel_desc (
     if (frame_start)
       ready_next = frame_busy & ~frame_empty;
     else if (accept)
-      ready_next = frame_busy & ~desc_done & ~last_needed & room_if_push;
+      ready_next = frame_busy & ~done & ~last_needed & room_if_push;
     else
-      ready_next = frame_busy & ~desc_done & room_if_hold;
+      ready_next = frame_busy & ~done & room_if_hold;
   end
 
   always_ff @(posedge clk) begin

@@ -390,6 +390,9 @@ def test_front(seed):
         print(f"front: {terms} terms, {len(expected)} passes ({seam} seam pixels), "
               f"{cycles} cycles, queue up to {queue}")
         compare(f"front {terms} terms", expected, actual)
+    # descriptors back to back, many out of sequence
+    expected, actual, cycles, queue, _ = front_run(seed + 1, 5, 9, 3, 5, "mixed", 10, 0, 40)
+    compare("front back-to-back descriptors", expected, actual)
     # plain traffic runs one pass a cycle with 9 credits, and 8 are too few
     for credits in (8, 9):
         expected, actual, cycles, queue, _ = front_run(seed, 5, credits, 2, 6, "plain", 0, 0, 0)
