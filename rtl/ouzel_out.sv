@@ -31,11 +31,12 @@ module ouzel_out (
   // Sizes
   // ---------------------------------------------------------------------------
   // The FIFO holds STORE_DEPTH words behind the stream register. out_high
-  // is raised with two places still free: the hold falls on the pipeline one
-  // cycle after out_high, so one more word can arrive, and one is spare.
+  // is raised with three places still free. The back stages stop two cycles
+  // after out_high rises (the hold register, then the second held cycle), so
+  // two more words can arrive, and one place is spare.
   localparam int STORE_DEPTH = 7;
   localparam int CAPACITY    = STORE_DEPTH + 1;
-  localparam int HIGH_WATER  = CAPACITY - 2;
+  localparam int HIGH_WATER  = CAPACITY - 3;
 
   // ---------------------------------------------------------------------------
   // O, output register
