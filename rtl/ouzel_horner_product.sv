@@ -1,22 +1,19 @@
 // ============================================================================
-// ouzel_horner_product.sv   Horner product and coefficient to carry-save
+// ouzel_horner_product.sv   Horner product acc * u to carry-save
 // ============================================================================
 
-// acc * u + c * 2^15 + 2^14. The coefficient row joins the nine product rows
-// at no extra tree level. u arrives as the Booth digits of {1'b0, u}, whose
-// last digit is never negative, so it has no +1.
+// u arrives as the Booth digits of {1'b0, u}, whose last digit is never
+// negative, so it has no +1.
 module ouzel_horner_product (
   input  logic [19:0] acc,
   input  logic [7:0]  u_neg,
   input  logic [8:0]  u_one,
   input  logic [8:0]  u_two,
-  input  logic [19:0] coef,
   output logic [36:0] sum,
   output logic [36:0] carry
 );
 
   logic [8:0][36:0] rows;
-  logic [36:0]      coef_row;
   logic             unused_neg_last;
 
   ouzel_booth_pp #(.XW(20), .DIGITS(9), .W(37)) u_rows (
@@ -28,10 +25,8 @@ module ouzel_horner_product (
     .neg_last     (unused_neg_last)
   );
 
-  assign coef_row = {{2{coef[19]}}, coef, 15'h4000};
-
-  ouzel_csa_tree #(.ROWS(10), .W(37)) u_tree (
-    .rows  ({coef_row, rows}),
+  ouzel_csa_tree #(.ROWS(9), .W(37)) u_tree (
+    .rows  (rows),
     .sum   (sum),
     .carry (carry)
   );

@@ -112,7 +112,6 @@ module ouzel_project #(
     .u_neg (passq_q_u_neg),
     .u_one (passq_q_u_one),
     .u_two (passq_q_u_two),
-    .coef  (coef_of(passq_q_lens, STEPS - 1)),
     .sum   (p1_sum_next),
     .carry (p1_carry_next)
   );
@@ -133,6 +132,7 @@ module ouzel_project #(
   ouzel_horner_round u_p2 (
     .sum   (project_p1_sum),
     .carry (project_p1_carry),
+    .coef  (coef_of(project_p1_pass.lens, STEPS - 1)),
     .acc   (p2_acc_next)
   );
 
@@ -168,7 +168,6 @@ module ouzel_project #(
     .u_neg (project_p2_pass.u_neg),
     .u_one (project_p2_pass.u_one),
     .u_two (project_p2_pass.u_two),
-    .coef  (coef_of(project_p2_pass.lens, STEPS - 2)),
     .sum   (p3_sum_next),
     .carry (p3_carry_next)
   );
@@ -189,6 +188,7 @@ module ouzel_project #(
   ouzel_horner_round u_p4 (
     .sum   (project_p3_sum),
     .carry (project_p3_carry),
+    .coef  (coef_of(project_p3_pass.lens, STEPS - 2)),
     .acc   (p4_acc_next)
   );
 
@@ -224,7 +224,6 @@ module ouzel_project #(
     .u_neg (project_p4_pass.u_neg),
     .u_one (project_p4_pass.u_one),
     .u_two (project_p4_pass.u_two),
-    .coef  (coef_of(project_p4_pass.lens, STEPS - 3)),
     .sum   (p5_sum_next),
     .carry (p5_carry_next)
   );
@@ -245,6 +244,7 @@ module ouzel_project #(
   ouzel_horner_round u_p6 (
     .sum   (project_p5_sum),
     .carry (project_p5_carry),
+    .coef  (coef_of(project_p5_pass.lens, STEPS - 3)),
     .acc   (p6_acc_next)
   );
 
@@ -291,7 +291,6 @@ module ouzel_project #(
       .u_neg (project_p6_pass.u_neg),
       .u_one (project_p6_pass.u_one),
       .u_two (project_p6_pass.u_two),
-      .coef  (coef_of(project_p6_pass.lens, STEPS - 4)),
       .sum   (p7_sum_next),
       .carry (p7_carry_next)
     );
@@ -312,6 +311,7 @@ module ouzel_project #(
     ouzel_horner_round u_p8 (
       .sum   (project_p7_sum),
       .carry (project_p7_carry),
+      .coef  (coef_of(project_p7_pass.lens, STEPS - 4)),
       .acc   (p8_acc_next)
     );
 
@@ -352,7 +352,6 @@ module ouzel_project #(
       .u_neg (step4.project_p8_pass.u_neg),
       .u_one (step4.project_p8_pass.u_one),
       .u_two (step4.project_p8_pass.u_two),
-      .coef  (coef_of(step4.project_p8_pass.lens, STEPS - 5)),
       .sum   (p9_sum_next),
       .carry (p9_carry_next)
     );
@@ -373,6 +372,7 @@ module ouzel_project #(
     ouzel_horner_round u_p10 (
       .sum   (project_p9_sum),
       .carry (project_p9_carry),
+      .coef  (coef_of(project_p9_pass.lens, STEPS - 5)),
       .acc   (p10_acc_next)
     );
 
