@@ -481,4 +481,12 @@ resident, it presents the row's descriptor and records the cycle ``t0`` in
 which the descriptor is accepted and the cycle ``t(j)`` of each output beat
 ``j`` of the row. Because column ``j`` is issued no earlier than cycle
 ``t0 + 1 + j``, the figure ``max over j of (t(j) - t0 - j)`` bounds the
-latency of every pixel from above.
+latency of every pixel from above. The latency figure is measured on a row
+of single-pass pixels.
+
+In a row of seam pixels the pass queue drains half a pixel a cycle, and
+the credits make later pixels wait before issue rather than inside the
+pipeline, so the bound above grows by about one cycle a pixel and does not
+measure the latency there. For such a row the testbench reports
+``t(0) - t0``, the latency of the first pixel, which is issued at once,
+and the spacing of the beats, which must be two cycles.
