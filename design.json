@@ -7,43 +7,94 @@
     "rtl/ouzel_sync2.sv",
     "rtl/ouzel_bank_ram.sv",
     "rtl/ouzel_seam_ram.sv",
+    "rtl/ouzel_csa_level.sv",
+    "rtl/ouzel_csa_tree.sv",
+    "rtl/ouzel_booth_enc.sv",
+    "rtl/ouzel_booth_pp.sv",
     "rtl/ouzel_desc.sv",
     "rtl/ouzel_issue.sv",
+    "rtl/ouzel_sine_rom.sv",
+    "rtl/ouzel_sine_interp_head.sv",
     "rtl/ouzel_sine.sv",
     "rtl/ouzel_rotate.sv",
     "rtl/ouzel_seam.sv",
     "rtl/ouzel_passq.sv",
+    "rtl/ouzel_horner_product.sv",
+    "rtl/ouzel_horner_round.sv",
+    "rtl/ouzel_project_offset.sv",
+    "rtl/ouzel_project_place.sv",
     "rtl/ouzel_project.sv",
     "rtl/ouzel_cache.sv",
+    "rtl/ouzel_cache_merge.sv",
     "rtl/ouzel_fill.sv",
     "rtl/ouzel_hold.sv",
     "rtl/ouzel_bilinear.sv",
     "rtl/ouzel_blend.sv",
     "rtl/ouzel_out.sv",
+    "rtl/ouzel_regs_apb.sv",
+    "rtl/ouzel_regs_core.sv",
     "rtl/ouzel_regs.sv",
     "rtl/ouzel_passthru.sv",
     "rtl/ouzel_stch.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ouzel_stch_tb",
-    "files": ["tb/ouzel_stch_tb.sv"],
+    "files": [
+      "tb/ouzel_stch_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload +case=workload"]
+    "plusargs": [
+      "+test=workload +case=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/stitch.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ouzel_stch/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ouzel_stch/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
