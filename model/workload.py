@@ -12,7 +12,7 @@ import stitch
 # Geometry
 # -----------------------------------------------------------------------------
 
-TERMS = 5
+TERMS = 4
 FRAME_COLUMNS = 5760
 FRAME_ROWS = 2880
 FRAME_STRIPS = FRAME_COLUMNS // 16

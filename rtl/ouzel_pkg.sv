@@ -7,7 +7,7 @@ package ouzel_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  parameter int POLY_TERMS     = 5;
+  parameter int POLY_TERMS     = 4;
   parameter int POLY_TERMS_MIN = 4;
   parameter int POLY_TERMS_MAX = 6;
 
