@@ -1,0 +1,103 @@
+# ============================================================================
+# setup.tcl   Kit files, corners and stage settings of ouzel_stch
+# ============================================================================
+
+set design      ouzel_stch
+set build_dir   build/ouzel_stch
+set report_dir  $build_dir/reports
+set block_dir   flow/ouzel_stch
+set kit_dir     $::env(FLOW_HOME)/platforms/asap7
+set threads     8
+
+# ----------------------------------------------------------------------------
+# Kit files
+# ----------------------------------------------------------------------------
+# LVT comes first: it gives the flip-flops, tie cells and clock buffers.
+set vt_flavours {L R SL}
+set vt_names    {L LVT R RVT SL SLVT}
+
+set tech_lef    $kit_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs   {}
+foreach vt $vt_flavours {
+  lappend cell_lefs $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+set macro_cells {fakeram_256x64 fakeram7_256x32}
+set macro_lefs  {}
+set macro_libs  {}
+foreach macro $macro_cells {
+  lappend macro_lefs $kit_dir/lef/$macro.lef
+  lappend macro_libs $kit_dir/lib/NLDM/$macro.lib
+}
+
+set tracks_tcl  $kit_dir/openRoad/make_tracks.tcl
+set layer_rc    $kit_dir/setRC.tcl
+set site        asap7sc7p5t
+
+# ----------------------------------------------------------------------------
+# Libraries by corner
+# ----------------------------------------------------------------------------
+# The SRAM views are typical only, so every corner carries the same file and
+# the SDC derates them.
+set corners      {ss tt ff}
+set corner_tag   {ss SS tt TT ff FF}
+set corner_libs  [dict create]
+
+foreach {corner tag} $corner_tag {
+  set files {}
+  foreach vt $vt_flavours {
+    set name [dict get $vt_names $vt]
+    lappend files $kit_dir/lib/NLDM/asap7sc7p5t_AO_${name}_${tag}_nldm_211120.lib.gz
+    lappend files $kit_dir/lib/NLDM/asap7sc7p5t_INVBUF_${name}_${tag}_nldm_220122.lib.gz
+    lappend files $kit_dir/lib/NLDM/asap7sc7p5t_OA_${name}_${tag}_nldm_211120.lib.gz
+    lappend files $kit_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${name}_${tag}_nldm_211120.lib.gz
+    lappend files $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
+  }
+  dict set corner_libs $corner [concat $files $macro_libs]
+}
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin, and the small xp cells crowd the pins.
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set flop_cell     DFFHQNx1_ASAP7_75t_L
+set tie_high      {TIEHIx1_ASAP7_75t_L H}
+set tie_low       {TIELOx1_ASAP7_75t_L L}
+set buffer_cell   {BUFx2_ASAP7_75t_L A Y}
+set tap_cell      TAPCELL_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_period  889
+set synth_vt      {L R SL}
+set synth_driver  BUFx2_ASAP7_75t_L
+set synth_load    3.898
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization   0.54
+set aspect        1.4
+set core_margin   1.08
+set macro_halo    2.16
+set bank_channel  14.0
+set edge_band     10.0
+
+set pin_layer_h   M4
+set pin_layer_v   M5
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# M1 carries cell pins and rails only; M8 and M9 belong to the top.
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set layer_adjust  0.25
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density 0.62
+set place_corner  ss
