@@ -1,0 +1,279 @@
+// ============================================================================
+// ouzel_fill.sv   Tile reads over AXI and bank writes
+// ============================================================================
+
+module ouzel_fill (
+  input  logic                  clk,
+  input  logic                  rst_sync_n,
+  input  logic [8:0]            cfg_tiles_x,
+  input  logic [1:0][39:8]      cfg_lens_base,
+
+  // request queue of both caches
+  input  logic [1:0][31:0]      req,
+  input  logic [1:0][31:0]      req_demand,
+  output logic [1:0]            take,
+  output logic [4:0]            take_set,
+  input  logic [1:0][8:0]       take_tx,
+  input  logic [1:0][8:0]       take_ty,
+
+  // AXI4 read master
+  output logic [39:0]           m_axi_araddr,
+  output logic [7:0]            m_axi_arlen,
+  output logic [2:0]            m_axi_arsize,
+  output logic [1:0]            m_axi_arburst,
+  output logic [3:0]            m_axi_arcache,
+  output logic [2:0]            m_axi_arprot,
+  output logic                  m_axi_arvalid,
+  input  logic                  m_axi_arready,
+  input  logic [127:0]          m_axi_rdata,
+  input  logic [1:0]            m_axi_rresp,
+  input  logic                  m_axi_rlast,
+  input  logic                  m_axi_rvalid,
+  output logic                  m_axi_rready,
+
+  // bank writes
+  output logic [1:0]            fill_we,
+  output logic [7:0]            fill_addr,
+  output logic [255:0]          fill_wdata,
+  output logic                  fill_last,
+
+  // hold and status
+  output logic                  fill_write_next,
+  output logic                  fill_idle,
+  output logic                  ev_prefetch,
+  output logic                  ev_tile_read,
+  output logic                  ev_axi_error
+);
+
+  import ouzel_pkg::*;
+
+  assign m_axi_arlen   = AXI_ARLEN;
+  assign m_axi_arsize  = AXI_ARSIZE;
+  assign m_axi_arburst = AXI_ARBURST;
+  assign m_axi_arcache = AXI_ARCACHE;
+  assign m_axi_arprot  = AXI_ARPROT;
+  assign m_axi_rready  = rst_sync_n;
+
+  // ---------------------------------------------------------------------------
+  // Pick: demand lens 0, demand lens 1, prefetch lens 0, prefetch lens 1
+  // ---------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    ISSUE_PICK,
+    ISSUE_TAKE,
+    ISSUE_MULTIPLY,
+    ISSUE_ADD,
+    ISSUE_ADDRESS
+  } issue_state_t;
+
+  issue_state_t fill_state;
+  logic [3:0]   slot_count;
+
+  logic [3:0][31:0] pick_vector;
+  logic [3:0]       pick_any;
+  logic [1:0]       pick_class;
+  logic [31:0]      pick_bits;
+  logic [4:0]       pick_set;
+  logic             pick_go;
+
+  assign pick_vector = {req[1], req[0], req_demand[1], req_demand[0]};
+
+  always_comb begin
+    for (int v = 0; v < 4; v++)
+      pick_any[v] = |pick_vector[v];
+    pick_class = 2'd3;
+    if (pick_any[2])
+      pick_class = 2'd2;
+    if (pick_any[1])
+      pick_class = 2'd1;
+    if (pick_any[0])
+      pick_class = 2'd0;
+    pick_bits = pick_vector[pick_class];
+    pick_set  = 5'd0;
+    for (int s = 31; s >= 0; s--) begin
+      if (pick_bits[s])
+        pick_set = 5'(s);
+    end
+  end
+
+  assign pick_go = (fill_state == ISSUE_PICK) & |pick_any & (slot_count < 4'(AXI_MAX_READS));
+
+  // ---------------------------------------------------------------------------
+  // Address pipeline
+  // ---------------------------------------------------------------------------
+  logic         fill_pick_lens;
+  logic [4:0]   fill_pick_set;
+  logic         fill_pick_prefetch;
+  logic [8:0]   fill_tx;
+  logic [8:0]   fill_ty;
+  logic [17:0]  fill_product;
+  logic [39:8]  fill_tile_base;
+  logic         fill_ar_valid;
+  logic         ar_done;
+
+  assign take     = {2{fill_state == ISSUE_TAKE}} & {fill_pick_lens, ~fill_pick_lens};
+  assign take_set = fill_pick_set;
+  assign ar_done  = fill_ar_valid & m_axi_arready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      fill_state    <= ISSUE_PICK;
+      fill_ar_valid <= 1'b0;
+    end else begin
+      case (fill_state)
+        ISSUE_PICK:
+          if (pick_go)
+            fill_state <= ISSUE_TAKE;
+        ISSUE_TAKE:
+          fill_state <= ISSUE_MULTIPLY;
+        ISSUE_MULTIPLY:
+          fill_state <= ISSUE_ADD;
+        ISSUE_ADD: begin
+          fill_state    <= ISSUE_ADDRESS;
+          fill_ar_valid <= 1'b1;
+        end
+        default:
+          if (ar_done) begin
+            fill_state    <= ISSUE_PICK;
+            fill_ar_valid <= 1'b0;
+          end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_go) begin
+      fill_pick_lens     <= pick_class[0];
+      fill_pick_set      <= pick_set;
+      fill_pick_prefetch <= pick_class[1];
+    end
+    if (fill_state == ISSUE_TAKE) begin
+      fill_tx <= take_tx[fill_pick_lens];
+      fill_ty <= take_ty[fill_pick_lens];
+    end
+    if (fill_state == ISSUE_MULTIPLY)
+      fill_product <= fill_ty * cfg_tiles_x;
+    if (fill_state == ISSUE_ADD)
+      fill_tile_base <= cfg_lens_base[fill_pick_lens] + 32'(fill_product + 18'(fill_tx));
+  end
+
+  assign m_axi_araddr  = {fill_tile_base, 8'h00};
+  assign m_axi_arvalid = fill_ar_valid & rst_sync_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      ev_tile_read <= 1'b0;
+      ev_prefetch  <= 1'b0;
+    end else begin
+      ev_tile_read <= ar_done;
+      ev_prefetch  <= ar_done & fill_pick_prefetch;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot FIFO of accepted reads, (lens, set)
+  // ---------------------------------------------------------------------------
+  logic [7:0][5:0] fill_slot;
+  logic [2:0]      slot_write;
+  logic [2:0]      slot_read;
+  logic [5:0]      slot_head;
+  logic [3:0]      fill_beat;
+  logic            beat;
+  logic            slot_pop;
+
+  assign slot_head = fill_slot[slot_read];
+  assign beat      = m_axi_rvalid & (slot_count != 4'd0);
+  assign slot_pop  = beat & (fill_beat == 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      slot_write <= 3'd0;
+      slot_read  <= 3'd0;
+      slot_count <= 4'd0;
+      fill_beat  <= 4'd0;
+    end else begin
+      if (ar_done)
+        slot_write <= slot_write + 3'd1;
+      if (slot_pop)
+        slot_read <= slot_read + 3'd1;
+      slot_count <= slot_count + 4'(ar_done) - 4'(slot_pop);
+      if (beat)
+        fill_beat <= fill_beat + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_done)
+      fill_slot[slot_write] <= {fill_pick_lens, fill_pick_set};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat buffer and bank writes
+  // ---------------------------------------------------------------------------
+  // Beat k goes to entry k mod 4. Write A (word x[2] = 0) follows beat 4j+2
+  // and write B (x[2] = 1) beat 4j+3; each is announced in the cycle after
+  // its beat and made in the cycle after that, while the hold is set.
+  logic [3:0][127:0] fill_buffer;
+  logic              announce;
+  logic              fill_n_valid;
+  logic              fill_n_lens;
+  logic [7:0]        fill_n_addr;
+  logic              fill_n_last;
+  logic              fill_w_word;
+
+  assign announce = beat & fill_beat[1];
+
+  always_ff @(posedge clk) begin
+    if (beat)
+      fill_buffer[fill_beat[1:0]] <= m_axi_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      fill_n_valid <= 1'b0;
+      fill_we      <= 2'b00;
+      ev_axi_error <= 1'b0;
+    end else begin
+      fill_n_valid <= announce;
+      fill_we      <= {fill_n_valid & fill_n_lens, fill_n_valid & ~fill_n_lens};
+      ev_axi_error <= beat & (m_axi_rresp != 2'b00);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (announce) begin
+      fill_n_lens <= slot_head[5];
+      fill_n_addr <= {slot_head[4:0], fill_beat[3:2], fill_beat[0]};
+      fill_n_last <= fill_beat == 4'd15;
+    end
+    if (fill_n_valid) begin
+      fill_addr   <= fill_n_addr;
+      fill_last   <= fill_n_last;
+      fill_w_word <= fill_n_addr[0];
+    end
+  end
+
+  assign fill_write_next = fill_n_valid;
+
+  // bank {y[0], x[0]} from the beat of row parity y[0]
+  logic [127:0] upper_beat;
+  logic [127:0] lower_beat;
+
+  assign upper_beat = fill_w_word ? fill_buffer[1] : fill_buffer[0];
+  assign lower_beat = fill_w_word ? fill_buffer[3] : fill_buffer[2];
+  assign fill_wdata = {lower_beat[127:96], lower_beat[63:32],
+                       lower_beat[95:64],  lower_beat[31:0],
+                       upper_beat[127:96], upper_beat[63:32],
+                       upper_beat[95:64],  upper_beat[31:0]};
+
+  // ---------------------------------------------------------------------------
+  // Idle
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n)
+      fill_idle <= 1'b1;
+    else
+      fill_idle <= (fill_state == ISSUE_PICK) & (slot_count == 4'd0) & ~|req
+                 & ~fill_n_valid & ~|fill_we;
+  end
+
+endmodule
