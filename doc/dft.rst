@@ -146,7 +146,10 @@ compares the layout with the RTL with ``scan_en`` held at 0.
 ``flow/scan/shift_sim.sh`` flushes every chain of a netlist written from the
 stitched database::
 
-    flow/scan/shift_sim.sh build/ouzel_stch/DB.odb [build/ouzel_stch/reports/scan_chains.txt]
+    flow/scan/shift_sim.sh [DB.odb [scan_chains.txt]]
+
+The database defaults to ``build/ouzel_stch/3_place.odb`` and the chain
+list to ``build/ouzel_stch/reports/scan_chains.txt``.
 
 The script writes the netlist with OpenROAD, builds the combinational cell
 models from the kit Liberty with Yosys, and uses the models of
@@ -172,9 +175,10 @@ bypassed fails with errors from the first expected bit on.
 3.2 Floorplan check
 -------------------
 
-``flow/scripts/check_floorplan.tcl`` judges a placed database::
+``flow/scripts/check_floorplan.tcl`` judges a placed database, by default
+``build/ouzel_stch/3_place.odb``::
 
-    FLOORPLAN_DB=build/ouzel_stch/DB.odb CORE_UTILIZATION=54 \
+    FLOORPLAN_DB=build/ouzel_stch/3_place.odb CORE_UTILIZATION=54 \
       openroad -exit -no_splash flow/scripts/check_floorplan.tcl
 
 The rules are listed below. Each prints one PASS or FAIL line with its

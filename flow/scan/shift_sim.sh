@@ -3,17 +3,13 @@
 # shift_sim.sh   Scan shift simulation of the stitched netlist
 # ============================================================================
 #
-# usage: flow/scan/shift_sim.sh DB.odb [scan_chains.txt]
+# usage: flow/scan/shift_sim.sh [DB.odb [scan_chains.txt]]
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-if [ $# -lt 1 ]; then
-  echo "usage: $0 DB.odb [scan_chains.txt]" >&2
-  exit 2
-fi
-db=$(realpath "$1")
-chains=$(realpath "${2:-$root/build/ouzel_stch/reports/scan_chains.txt}")
+db=$(realpath -m "${1:-$root/build/ouzel_stch/3_place.odb}")
+chains=$(realpath -m "${2:-$root/build/ouzel_stch/reports/scan_chains.txt}")
 work=${SHIFT_WORK:-$root/build/dft/shift_sim}
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 

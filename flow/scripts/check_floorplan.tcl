@@ -2,7 +2,7 @@
 # check_floorplan.tcl   Floorplan and scan rules on the placed database
 # ============================================================================
 #
-# usage: FLOORPLAN_DB=build/ouzel_stch/DB.odb openroad -exit -no_splash check_floorplan.tcl
+# usage: [FLOORPLAN_DB=DB.odb] openroad -exit -no_splash flow/scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -210,11 +210,16 @@ proc first_stage {name} {
 # Database
 # ----------------------------------------------------------------------------
 
-if {![info exists ::env(FLOORPLAN_DB)] || ![file exists $::env(FLOORPLAN_DB)]} {
-  puts "FAIL  database     set FLOORPLAN_DB to a placed database"
+set db_file build/ouzel_stch/3_place.odb
+if {[info exists ::env(FLOORPLAN_DB)]} {
+  set db_file $::env(FLOORPLAN_DB)
+}
+if {![file exists $db_file]} {
+  puts "FAIL  database       $db_file is missing"
+  puts "floorplan: 0 passed, 1 failed"
   exit 1
 }
-read_db $::env(FLOORPLAN_DB)
+read_db $db_file
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set ::dbu [$block getDbUnitsPerMicron]
@@ -228,7 +233,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-puts "floorplan check of [file tail $::env(FLOORPLAN_DB)]"
+puts "floorplan check of $db_file"
 
 # ----------------------------------------------------------------------------
 # Utilization
