@@ -92,8 +92,8 @@ module ouzel_regs_core
   logic        frame_end;
   logic        frame_busy_next;
   logic [COUNTER_COUNT-1:0]       count_event;
-  logic [COUNTER_COUNT-1:0][31:0] count;
-  logic [COUNTER_COUNT-1:0]       count_low_full;
+  logic [31:0]                    count [COUNTER_COUNT];
+  logic                           count_low_full [COUNTER_COUNT];
   logic        axi_error;
   logic        desc_error;
   logic [31:0] read_value;
@@ -273,21 +273,19 @@ module ouzel_regs_core
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      count          <= '0;
-      count_low_full <= '0;
-    end else if (accept_start) begin
-      count          <= '0;
-      count_low_full <= '0;
-    end else begin
-      for (int k = 0; k < COUNTER_COUNT; k++) begin
-        if (count_event[k]) begin
-          count[k][15:0]    <= count[k][15:0] + 16'd1;
-          count_low_full[k] <= count[k][15:0] == 16'hFFFE;
-          if (count_low_full[k])
-            count[k][31:16] <= count[k][31:16] + 16'd1;
-        end
+  for (genvar k = 0; k < COUNTER_COUNT; k++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        count[k]          <= 32'd0;
+        count_low_full[k] <= 1'b0;
+      end else if (accept_start) begin
+        count[k]          <= 32'd0;
+        count_low_full[k] <= 1'b0;
+      end else if (count_event[k]) begin
+        count[k][15:0]    <= count[k][15:0] + 16'd1;
+        count_low_full[k] <= count[k][15:0] == 16'hFFFE;
+        if (count_low_full[k])
+          count[k][31:16] <= count[k][31:16] + 16'd1;
       end
     end
   end
