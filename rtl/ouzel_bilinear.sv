@@ -24,10 +24,13 @@ module ouzel_bilinear (
   // filtered pass to blend
   output logic        b2_valid,
   output logic [29:0] b2_pixel,
-  output logic [8:0]  b2_w,
   output logic [1:0]  b2_kind,
   output logic        b2_last,
-  output logic        b2_first
+  output logic        b2_first,
+
+  // blend row selects, one copy per channel
+  output logic [2:0][7:0] b2_row_select,
+  output logic [2:0]      b2_base_select
 );
 
   // ---------------------------------------------------------------------------
@@ -126,10 +129,22 @@ module ouzel_bilinear (
   // ---------------------------------------------------------------------------
   logic        bilinear_b2_valid;
   logic [29:0] bilinear_b2_pixel;
-  logic [8:0]  bilinear_b2_w;
   logic [1:0]  bilinear_b2_kind;
   logic        bilinear_b2_last;
   logic        bilinear_b2_first;
+  (* keep *)
+  logic [2:0][7:0] bilinear_b2_row_select;
+  (* keep *)
+  logic [2:0]      bilinear_b2_base_select;
+  logic [7:0]      row_select;
+  logic            base_select;
+
+  // The blend computes w * a0 + (256 - w) * a1 as a sum of rows that each
+  // pick a0 or a1. The picks are decoded here so that S starts from a
+  // register. A single pass picks its own pixel everywhere, and w = 256
+  // picks the lens-0 result everywhere.
+  assign row_select  = {8{bilinear_b1_kind == 2'd2}} & (bilinear_b1_w[7:0] | {8{bilinear_b1_w[8]}});
+  assign base_select = (bilinear_b1_kind == 2'd2) & bilinear_b1_w[8];
 
   always_ff @(posedge b2_clk) begin
     if (!rst_sync_n) begin
@@ -147,14 +162,17 @@ module ouzel_bilinear (
 
   always_ff @(posedge b2_clk) begin
     bilinear_b2_pixel <= lerp_pixel(bilinear_b1_top, bilinear_b1_bot, bilinear_b1_fy);
-    bilinear_b2_w     <= bilinear_b1_w;
+    bilinear_b2_row_select  <= {3{row_select}};
+    bilinear_b2_base_select <= {3{base_select}};
   end
 
   assign b2_valid = bilinear_b2_valid;
   assign b2_pixel = bilinear_b2_pixel;
-  assign b2_w     = bilinear_b2_w;
   assign b2_kind  = bilinear_b2_kind;
   assign b2_last  = bilinear_b2_last;
   assign b2_first = bilinear_b2_first;
+
+  assign b2_row_select  = bilinear_b2_row_select;
+  assign b2_base_select = bilinear_b2_base_select;
 
 endmodule

@@ -13,10 +13,11 @@ module ouzel_blend
   // filtered pass from B2
   input  logic             b2_valid,
   input  logic [29:0]      b2_pixel,
-  input  logic [8:0]       b2_w,
   input  logic [1:0]       b2_kind,
   input  logic             b2_last,
   input  logic             b2_first,
+  input  logic [2:0][7:0]  b2_row_select,
+  input  logic [2:0]       b2_base_select,
 
   // blend as a carry-save pair per channel, added up in O
   output logic             s_valid,
@@ -50,20 +51,14 @@ module ouzel_blend
   );
 
   // ---------------------------------------------------------------------------
-  // Row selects
+  // Passes
   // ---------------------------------------------------------------------------
   // w * a0 + (256 - w) * a1 is the sum over i < 8 of 2^i (w[i] ? a0 : a1),
-  // plus a1. A single pass uses its own pixel for both operands, and w = 256
-  // uses the lens-0 result for both, so every item takes the same tree.
-  logic       first_pass;
-  logic       second_pass;
-  logic [7:0] row_select;
-  logic       base_select;
+  // plus a1. B2 decodes the row selects, per channel, so that every item
+  // takes the same tree.
+  logic first_pass;
 
-  assign first_pass  = b2_valid & (b2_kind == KIND_FIRST);
-  assign second_pass = b2_kind == KIND_SECOND;
-  assign row_select  = {8{second_pass}} & (b2_w[7:0] | {8{b2_w[8]}});
-  assign base_select = second_pass & b2_w[8];
+  assign first_pass = b2_valid & (b2_kind == KIND_FIRST);
 
   // ---------------------------------------------------------------------------
   // Partial products and tree, per channel
@@ -83,8 +78,8 @@ module ouzel_blend
     logic [35:0] l4;
     for (int c = 0; c < 3; c++) begin
       for (int i = 0; i < 8; i++)
-        row[i] = 18'(row_select[i] ? blend_s_lens0[10*c +: 10] : b2_pixel[10*c +: 10]) << i;
-      row[8] = 18'(base_select ? blend_s_lens0[10*c +: 10] : b2_pixel[10*c +: 10]);
+        row[i] = 18'(b2_row_select[c][i] ? blend_s_lens0[10*c +: 10] : b2_pixel[10*c +: 10]) << i;
+      row[8] = 18'(b2_base_select[c] ? blend_s_lens0[10*c +: 10] : b2_pixel[10*c +: 10]);
 
       l1a = compress(row[0], row[1], row[2]);
       l1b = compress(row[3], row[4], row[5]);

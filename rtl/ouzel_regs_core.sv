@@ -86,7 +86,8 @@ module ouzel_regs_core
   logic        shadow_enable;
   logic [3:0]  frame_column;
   logic [11:0] frame_row;
-  logic [11:0] row_next;
+  logic [11:0] frame_rows_last;
+  logic        row_at_end;
   logic [8:0]  frame_strip;
   logic        frame_reached;
   logic        frame_end;
@@ -217,17 +218,19 @@ module ouzel_regs_core
   // path. The compare is registered, so the end test skips frame_start.
   assign frame_end       = frame_busy & ~frame_start & frame_reached & fill_idle;
   assign frame_busy_next = frame_start | (frame_busy & ~frame_end);
-  assign row_next        = frame_row + 12'd1;
+  assign row_at_end      = frame_row == frame_rows_last;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      frame_start   <= 1'b0;
-      frame_busy    <= 1'b0;
-      frame_reached <= 1'b0;
+      frame_start     <= 1'b0;
+      frame_busy      <= 1'b0;
+      frame_reached   <= 1'b0;
+      frame_rows_last <= 12'd0;
     end else begin
-      frame_start   <= accept_start;
-      frame_busy    <= frame_busy_next;
-      frame_reached <= (frame_strip == cfg_out_strips) | (cfg_out_rows == 12'd0);
+      frame_start     <= accept_start;
+      frame_busy      <= frame_busy_next;
+      frame_reached   <= (frame_strip == cfg_out_strips) | (cfg_out_rows == 12'd0);
+      frame_rows_last <= cfg_out_rows - 12'd1;
     end
   end
 
@@ -243,10 +246,11 @@ module ouzel_regs_core
     end else if (count_event[COUNTER_PIXEL]) begin
       frame_column <= frame_column + 4'd1;
       if (frame_column == 4'd15) begin
-        frame_row <= row_next;
-        if (row_next == cfg_out_rows) begin
+        if (row_at_end) begin
           frame_row   <= 12'd0;
           frame_strip <= frame_strip + 9'd1;
+        end else begin
+          frame_row   <= frame_row + 12'd1;
         end
       end
     end

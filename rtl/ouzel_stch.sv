@@ -245,10 +245,11 @@ module ouzel_stch #(
   // bilinear, blend, out
   logic                             b2_valid;
   logic [29:0]                      b2_pixel;
-  logic [8:0]                       b2_w;
   logic [1:0]                       b2_kind;
   logic                             b2_last;
   logic                             b2_first;
+  logic [2:0][7:0]                  b2_row_select;
+  logic [2:0]                       b2_base_select;
   logic                             s_valid;
   logic [2:0][17:0]                 s_sum;
   logic [2:0][17:0]                 s_carry;
@@ -672,45 +673,47 @@ module ouzel_stch #(
   // Back: bilinear, blend, output
   // ---------------------------------------------------------------------------
   ouzel_bilinear u_bilinear (
-    .clk        (clk),
-    .rst_sync_n (rst_sync_n),
-    .scan_en    (scan_en),
-    .run        (back_run[5:4]),
-    .d_valid    (d_valid),
-    .d_p00      (d_p00),
-    .d_p10      (d_p10),
-    .d_p01      (d_p01),
-    .d_p11      (d_p11),
-    .d_fx       (d_fx),
-    .d_fy       (d_fy),
-    .d_w        (d_w),
-    .d_kind     (d_kind),
-    .d_last     (d_last),
-    .d_first    (d_first),
-    .b2_valid   (b2_valid),
-    .b2_pixel   (b2_pixel),
-    .b2_w       (b2_w),
-    .b2_kind    (b2_kind),
-    .b2_last    (b2_last),
-    .b2_first   (b2_first)
+    .clk            (clk),
+    .rst_sync_n     (rst_sync_n),
+    .scan_en        (scan_en),
+    .run            (back_run[5:4]),
+    .d_valid        (d_valid),
+    .d_p00          (d_p00),
+    .d_p10          (d_p10),
+    .d_p01          (d_p01),
+    .d_p11          (d_p11),
+    .d_fx           (d_fx),
+    .d_fy           (d_fy),
+    .d_w            (d_w),
+    .d_kind         (d_kind),
+    .d_last         (d_last),
+    .d_first        (d_first),
+    .b2_valid       (b2_valid),
+    .b2_pixel       (b2_pixel),
+    .b2_kind        (b2_kind),
+    .b2_last        (b2_last),
+    .b2_first       (b2_first),
+    .b2_row_select  (b2_row_select),
+    .b2_base_select (b2_base_select)
   );
 
   ouzel_blend u_blend (
-    .clk        (clk),
-    .rst_sync_n (rst_sync_n),
-    .scan_en    (scan_en),
-    .run        (back_run[6]),
-    .b2_valid   (b2_valid),
-    .b2_pixel   (b2_pixel),
-    .b2_w       (b2_w),
-    .b2_kind    (b2_kind),
-    .b2_last    (b2_last),
-    .b2_first   (b2_first),
-    .s_valid    (s_valid),
-    .s_sum      (s_sum),
-    .s_carry    (s_carry),
-    .s_last     (s_last),
-    .s_first    (s_first)
+    .clk            (clk),
+    .rst_sync_n     (rst_sync_n),
+    .scan_en        (scan_en),
+    .run            (back_run[6]),
+    .b2_valid       (b2_valid),
+    .b2_pixel       (b2_pixel),
+    .b2_kind        (b2_kind),
+    .b2_last        (b2_last),
+    .b2_first       (b2_first),
+    .b2_row_select  (b2_row_select),
+    .b2_base_select (b2_base_select),
+    .s_valid        (s_valid),
+    .s_sum          (s_sum),
+    .s_carry        (s_carry),
+    .s_last         (s_last),
+    .s_first        (s_first)
   );
 
   ouzel_out u_out (
