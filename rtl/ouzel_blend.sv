@@ -76,9 +76,11 @@ module ouzel_blend
     logic [35:0] l2b;
     logic [35:0] l3;
     logic [35:0] l4;
+    logic [7:0]  select;
     for (int c = 0; c < 3; c++) begin
+      select = b2_row_select[c];
       for (int i = 0; i < 8; i++)
-        row[i] = 18'(b2_row_select[c][i] ? blend_s_lens0[10*c +: 10] : b2_pixel[10*c +: 10]) << i;
+        row[i] = 18'(select[i] ? blend_s_lens0[10*c +: 10] : b2_pixel[10*c +: 10]) << i;
       row[8] = 18'(b2_base_select[c] ? blend_s_lens0[10*c +: 10] : b2_pixel[10*c +: 10]);
 
       l1a = compress(row[0], row[1], row[2]);
