@@ -51,7 +51,25 @@ Chain    Clock      Input         Output         Length
 7        apb_clk    scan_in[7]    scan_out[7]    N_apb
 =======  =========  ============  =============  ============================
 
-N_clk and N_apb are the numbers of scan flip-flops in each domain. The seven
+N_clk and N_apb are the numbers of scan flip-flops in each domain. The
+placed database of the current RTL holds 8,141 scan flip-flops, and its
+chains measure as listed below (hop length is the sum of the Manhattan
+distances between consecutive flops).
+
+=======  =========  ======  ==========  ========
+Chain    Clock      Length  scan_out    Hops, um
+=======  =========  ======  ==========  ========
+0        clk        1097    inverted    1976
+1        clk        1097    inverted    1767
+2        clk        1097    inverted    1790
+3        clk        1097    inverted    2079
+4        clk        1096    true        2525
+5        clk        1096    true        2926
+6        clk        1096    true        2535
+7        apb_clk    465     inverted    920
+=======  =========  ======  ==========  ========
+
+The seven
 ``clk`` chains differ in length by one flip-flop at most. The stitcher
 writes the lengths of the current layout, and every chain in order, to
 ``build/ouzel_stch/reports/scan_chains.txt``, and the floorplan check and the
