@@ -115,7 +115,8 @@ clears the first bit of one lane and records prefetch candidates (4.1).
 The effects are applied one cycle after the compare so that the compare
 drives only a few registers. No other lookup takes effect in between,
 because the pass behind a missing pass is always caught (5.3), and a
-prefetch never allocates a set of a pass in T or D (4.2).
+prefetch never allocates a set of the pass in T, nor in a cycle in which
+the pass in D allocates (4.2).
 
 3. Reads and bank writes
 ========================
@@ -132,17 +133,18 @@ bit, reads the pending tag and computes the address::
 
     LENS_BASE[l] + (ty * TILES_X + tx) * 256
 
-in a pipeline of five cycles (pick, tag read, multiply, add, AR). A pick
-waits while eight reads are outstanding.
+in a pipeline of six cycles (pick, tag read, multiply, index, add, AR). A
+pick waits while eight reads are outstanding.
 
 3.2 Slot FIFO and beats
 -----------------------
 
 Each read accepted on AR pushes its ``(lens, set)`` onto an eight-entry slot
-FIFO. Data returns in order, so the 16 beats that arrive next belong to the
-head of the FIFO, which is popped with beat 15. ``m_axi_rready`` is high
-whenever the core is out of reset. Beat ``k`` is stored in entry ``k & 3``
-of a four-beat buffer, so the buffer holds two tile rows.
+FIFO. ``m_axi_rready`` is high whenever the core is out of reset, and every
+beat is taken into a port register. Data returns in order, so the 16 beats
+that leave the port register next belong to the head of the FIFO, which is
+popped with beat 15. Beat ``k`` is then stored in entry ``k & 3`` of a
+four-beat buffer, so the buffer holds two tile rows.
 
 3.3 Bank writes
 ---------------
@@ -159,11 +161,11 @@ B      ``4j + 3``    ``{set, j, 1}``  beat ``4j + 1``     beat ``4j + 3``
 
 Bank ``{y0, 0}`` takes ``{beat[95:64], beat[31:0]}`` and bank ``{y0, 1}``
 takes ``{beat[127:96], beat[63:32]}`` of its beat. A write is announced on
-``fill_write_next`` in the cycle after its beat arrives and is made in the
-cycle after that, in which the hold is set. A tile thus costs eight held
-cycles, and every beat is written two cycles after it arrives, so the
-buffer never overflows. The last write (B with ``j = 3``) makes the set
-Valid.
+``fill_write_next`` in the cycle after its beat leaves the port register and
+is made in the cycle after that, in which the hold is set. A tile thus costs
+eight held cycles, and every beat is written three cycles after it arrives,
+before the entry it uses is taken again, so the buffer never overflows. The
+last write (B with ``j = 3``) makes the set Valid.
 
 A beat with ``rresp`` other than OKAY is written like any other and pulses
 ``ev_axi_error``.
@@ -190,10 +192,18 @@ unchanged. A frame start clears it to none.
 
 The candidates are held in a register and checked in every following cycle
 until the next candidates replace them. A candidate is skipped when its set
-is Pending, when its set is Valid with the candidate's tag, or when its set
-is a lane set of the pass of the same lens in T or in D. Otherwise it
-allocates its set as Pending with a prefetch request. Once allocated, later
-checks of the same candidate skip it.
+is Pending, when its set is Valid with a tag that agrees with the
+candidate's in bits ``tx[3:2]`` and ``ty[4:3]``, when its set is a lane set
+of the pass of the same lens in T, or while the pass in D allocates.
+Otherwise it allocates its set as Pending with a prefetch request. Once
+allocated, later checks of the same candidate skip it.
+
+Candidates skipped while the pass in D allocates are kept for the held
+cycles that follow that miss, unless the missing pass brings candidates of
+its own. The partial tag compare can only skip a prefetch that an exact
+compare would have made, which changes the timing and never a pixel.
+Because a demand allocation and a prefetch allocation never share a cycle,
+the tag written into a set is chosen by its row and column alone.
 
 5. Global hold
 ==============
@@ -288,7 +298,9 @@ clears the drift and the prefetch candidates, and empties the replay
 buffer. It comes only when no read is queued or outstanding.
 ``fill_idle`` is high when no request bit is set, the address pipeline and
 the slot FIFO are empty and no bank write is announced or in progress. It
-is a register, one cycle behind that state.
+is a register, one cycle behind that state. The last prefetch of a frame is
+allocated at most two cycles after the last pass leaves D, so
+``fill_idle`` is low before that pass reaches the output stream.
 
 7. Events
 =========
@@ -321,7 +333,7 @@ sets. Their sizes and results are given below.
 Model                   Passes   Reads   Beats  States  Rules      Run time
 ======================  =======  ======  =====  ======  =========  ========
 ``cache_messages.m``    4        2       2      15,317  39,614     < 1 s
-``cache_pipeline.m``    4        2       2      34,733  1,667,184  17 s
+``cache_pipeline.m``    4        2       2      39,091  3,752,736  37 s
 ======================  =======  ======  =====  ======  =========  ========
 
 ``cache_messages.m`` lets the lookups, prefetch checks, picks, address
@@ -345,13 +357,15 @@ than two passes.
 -----------------------------
 
 A tile is two beats and two bank writes instead of sixteen and eight, the
-five-cycle address pipeline is one register, and only the tile below is a
-prefetch candidate. The pipeline model has no second lens, so it has no
-seam pass pairs, and no frame start. With two sets a prefetch request is
-always picked before a lookup can meet it, so the promotion of a queued
-prefetch to demand is covered by the messages model only. Liveness is
-checked as reachability of the end state, so a starvation that some input
-sequence can escape is not found.
+six-cycle address pipeline is one register, the R channel has no port
+register, and only the tile below is a prefetch candidate. The pipeline
+model has no second lens, so it has no seam pass pairs, and no frame
+start. With two sets a prefetch request is always picked before a lookup
+can meet it, so the promotion of a queued prefetch to demand is covered by
+the messages model only. The partial tag compare of the prefetch check is
+modelled as a free input that may skip any check. Liveness is checked as
+reachability of the end state, so a starvation that some input sequence can
+escape is not found.
 
 8.3 Rules the models decided
 ----------------------------
@@ -376,8 +390,34 @@ bit set on the same edge      before the set's last write; its wait bit
 a prefetch skips the sets of  a candidate allocates the set that the pass
 the pass in T (4.2)           in T saw as not Pending; that pass then
                               allocates it a second time
-a prefetch skips the sets of  a candidate and the missing pass in D
-the pass in D (4.2)           allocate one set on the same edge
+a prefetch waits while the    a candidate and the missing pass in D
+pass in D allocates (4.2)     allocate one set on the same edge
 the hold covers every fill    a bank write announced without the hold
 write (5.1)                   lands in a cycle in which T reads
 ============================  ============================================
+
+9. Unit signals
+===============
+
+The signals between the hold unit, the two caches and the fill unit are
+listed below. All of them are registered at their source except the T pass,
+which the hold unit selects from the replay buffer or X2 by a register.
+
+====================  =========  ===========================================
+Signal                From       Meaning
+====================  =========  ===========================================
+t_valid, t_sx, ...    hold       pass in T, replay head before X2
+t_index[c]            hold       copy of ``{sy[10:8], sx[9:8]}`` for cache c
+t_run[c]              hold       ``not h``, T of cache c looks up
+t_catch               hold       the pass in T is caught (a miss flag is seen)
+miss                  cache      the kept pass in D missed
+waiting               cache      a wait bit of the cache is set
+req, req_demand       cache      request bits, and those needed by a lookup
+take, take_set        fill       request picked, cleared at the end of the
+                                 cycle; the cache returns the tile of
+                                 ``take_set`` on take_tx and take_ty
+fill_we, fill_addr    fill       bank write of all four banks of lens l
+fill_last             fill       the write is the last of its tile
+fill_write_next       fill       a bank write is made in the next cycle
+====================  =========  ===========================================
+

@@ -24,6 +24,7 @@ module ouzel_cache #(
   input  logic         t_last,
   input  logic         t_first,
   input  logic         t_catch,
+  input  logic [4:0]   t_index,
 
   // hold causes
   output logic         miss,
@@ -60,7 +61,7 @@ module ouzel_cache #(
   // ---------------------------------------------------------------------------
   // Tag table
   // ---------------------------------------------------------------------------
-  logic [31:0][12:0] entry_tag;
+  logic [12:0]       entry_tag [32];
   logic [31:0]       entry_valid;
   logic [31:0]       entry_pending;
   logic [31:0]       entry_first;
@@ -92,47 +93,78 @@ module ouzel_cache #(
   // T, window tiles
   // ---------------------------------------------------------------------------
   // Lane {row, column}: 0 is (tx0, ty0), 1 (tx1, ty0), 2 (tx0, ty1), 3 (tx1, ty1).
-  logic [8:0]       tx0;
-  logic [8:0]       ty0;
-  logic [2:0]       cx;
-  logic [2:0]       cy;
-  logic             step_x;
-  logic             step_y;
-  logic [8:0]       tx1;
-  logic [8:0]       ty1;
-  logic [3:0][4:0]  lane_set;
-  logic [3:0][12:0] lane_tag;
-  logic [3:0]       lane_hit;
-  logic [3:0]       lane_pend;
-  logic [3:0]       lane_first;
-  logic             lookup;
-  logic             any_miss;
+  // A set is {ty[2:0], tx[1:0]}, so the table is read one row per tile row
+  // and then one column per lane. It is read at the first tile and at the
+  // tile one column and one row further on, and the edge clamp only picks
+  // among them at the end, so that its compare stays off the read. The
+  // read is steered by t_index, this cache's own copy of {ty0[2:0], tx0[1:0]}.
+  logic [8:0]            tx0;
+  logic [8:0]            ty0;
+  logic [2:0]            cx;
+  logic [2:0]            cy;
+  logic                  step_x;
+  logic                  step_y;
+  logic [8:0]            tx1;
+  logic [8:0]            ty1;
+  logic [8:0]            tx_next;
+  logic [8:0]            ty_next;
+  logic [1:0][2:0]       lane_row;
+  logic [1:0][1:0]       lane_col;
+  logic [3:0][4:0]       lane_set;
+  logic [3:0]            raw_hit;
+  logic [3:0]            raw_pend;
+  logic [3:0]            raw_first;
+  logic                  lookup;
+  logic                  any_miss;
 
-  assign tx0    = t_sx[16:8];
-  assign ty0    = t_sy[16:8];
-  assign cx     = t_sx[7:5];
-  assign cy     = t_sy[7:5];
-  assign step_x = (cx == 3'd7) & (tx0 != cache_cfg_x_last);
-  assign step_y = (cy == 3'd7) & (ty0 != cache_cfg_y_last);
-  assign tx1    = tx0 + 9'(step_x);
-  assign ty1    = ty0 + 9'(step_y);
+  assign tx0     = t_sx[16:8];
+  assign ty0     = t_sy[16:8];
+  assign cx      = t_sx[7:5];
+  assign cy      = t_sy[7:5];
+  assign step_x  = (cx == 3'd7) & (tx0 != cache_cfg_x_last);
+  assign step_y  = (cy == 3'd7) & (ty0 != cache_cfg_y_last);
+  assign tx_next = tx0 + 9'd1;
+  assign ty_next = ty0 + 9'd1;
+  assign tx1     = step_x ? tx_next : tx0;
+  assign ty1     = step_y ? ty_next : ty0;
+
+  assign lane_row[0] = ty0[2:0];
+  assign lane_row[1] = ty1[2:0];
+  assign lane_col[0] = tx0[1:0];
+  assign lane_col[1] = tx1[1:0];
+
+  // table word {valid, pending, first, tag} by row and column
+  logic [7:0][3:0][15:0] entry_word;
+  logic [1:0][3:0][15:0] raw_row_word;
 
   always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      logic [8:0] tx;
-      logic [8:0] ty;
-      tx = l[0] ? tx1 : tx0;
-      ty = l[1] ? ty1 : ty0;
-      lane_set[l]   = {ty[2:0], tx[1:0]};
-      lane_tag[l]   = {tx[8:2], ty[8:3]};
-      lane_hit[l]   = entry_valid[lane_set[l]] & (entry_tag[lane_set[l]] == lane_tag[l]);
-      lane_pend[l]  = entry_pending[lane_set[l]];
-      lane_first[l] = lane_hit[l] & entry_first[lane_set[l]];
+    for (int s = 0; s < 32; s++)
+      entry_word[s / 4][s % 4] = {entry_valid[s], entry_pending[s], entry_first[s], entry_tag[s]};
+    raw_row_word[0] = entry_word[t_index[4:2]];
+    raw_row_word[1] = entry_word[t_index[4:2] + 3'd1];
+  end
+
+  // raw lane {next row, next column}
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic [15:0] word;
+      logic [12:0] tag;
+      word = raw_row_word[r / 2][(r % 2 == 1) ? t_index[1:0] + 2'd1 : t_index[1:0]];
+      tag  = {(r % 2 == 1) ? tx_next[8:2] : tx0[8:2], (r / 2 == 1) ? ty_next[8:3] : ty0[8:3]};
+      raw_hit[r]   = word[15] & (word[12:0] == tag);
+      raw_pend[r]  = word[14];
+      raw_first[r] = raw_hit[r] & word[13];
     end
   end
 
+  always_comb begin
+    for (int l = 0; l < 4; l++)
+      lane_set[l] = {lane_row[l / 2], lane_col[l % 2]};
+  end
+
   assign lookup   = t_valid & t_run & (t_lens == LENS);
-  assign any_miss = ~&lane_hit;
+  assign any_miss = ~raw_hit[0] | (step_x & ~raw_hit[1]) | (step_y & ~raw_hit[2])
+                  | (step_x & step_y & ~raw_hit[3]);
 
   // ---------------------------------------------------------------------------
   // T, bank read addresses
@@ -204,11 +236,15 @@ module ouzel_cache #(
   logic             t_clk;
   logic             cache_t_valid;
   logic             cache_t_miss;
-  logic [3:0][4:0]  cache_t_lane_set;
-  logic [3:0][12:0] cache_t_lane_tag;
-  logic [3:0]       cache_t_lane_hit;
-  logic [3:0]       cache_t_lane_pend;
-  logic [3:0]       cache_t_lane_first;
+  logic [8:0]       cache_t_tx0;
+  logic [8:0]       cache_t_tx1;
+  logic [8:0]       cache_t_ty0;
+  logic [8:0]       cache_t_ty1;
+  logic [3:0]       cache_t_raw_hit;
+  logic [3:0]       cache_t_raw_pend;
+  logic [3:0]       cache_t_raw_first;
+  logic             cache_t_step_x;
+  logic             cache_t_step_y;
   logic [3:0]       cache_t_half;
   logic             cache_t_cx0;
   logic             cache_t_cy0;
@@ -239,11 +275,15 @@ module ouzel_cache #(
   end
 
   always_ff @(posedge t_clk) begin
-    cache_t_lane_set   <= lane_set;
-    cache_t_lane_tag   <= lane_tag;
-    cache_t_lane_hit   <= lane_hit;
-    cache_t_lane_pend  <= lane_pend;
-    cache_t_lane_first <= lane_first;
+    cache_t_tx0        <= tx0;
+    cache_t_tx1        <= tx1;
+    cache_t_ty0        <= ty0;
+    cache_t_ty1        <= ty1;
+    cache_t_raw_hit    <= raw_hit;
+    cache_t_raw_pend   <= raw_pend;
+    cache_t_raw_first  <= raw_first;
+    cache_t_step_x     <= step_x;
+    cache_t_step_y     <= step_y;
     cache_t_half       <= bank_half;
     cache_t_cx0        <= cx[0];
     cache_t_cy0        <= cy[0];
@@ -328,16 +368,54 @@ module ouzel_cache #(
   // D, effects of a kept lookup
   // ---------------------------------------------------------------------------
   // The pass in D is there for exactly one cycle, so these fire once.
+  // Lane flags are picked here from the raw reads of T.
+  logic [3:0] d_lane_hit;
+  logic [3:0] d_lane_pend;
+  logic [3:0] d_lane_first;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      logic [1:0] r;
+      r = {l[1] & cache_t_step_y, l[0] & cache_t_step_x};
+      d_lane_hit[l]   = cache_t_raw_hit[r];
+      d_lane_pend[l]  = cache_t_raw_pend[r];
+      d_lane_first[l] = cache_t_raw_first[r];
+    end
+  end
+
   logic [3:0] lane_alloc;
   logic [3:0] lane_promote;
   logic [3:0] lane_wait;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      lane_alloc[l]   = cache_t_valid & ~cache_t_lane_hit[l] & ~cache_t_lane_pend[l];
-      lane_promote[l] = cache_t_valid & ~cache_t_lane_hit[l] & cache_t_lane_pend[l];
-      lane_wait[l]    = cache_t_valid & ~cache_t_lane_hit[l];
+      lane_alloc[l]   = cache_t_valid & ~d_lane_hit[l] & ~d_lane_pend[l];
+      lane_promote[l] = cache_t_valid & ~d_lane_hit[l] & d_lane_pend[l];
+      lane_wait[l]    = cache_t_valid & ~d_lane_hit[l];
     end
+  end
+
+  // rows and columns of the pass in D, one-hot
+  logic [1:0][7:0]  d_row_hot;
+  logic [1:0][3:0]  d_col_hot;
+  logic [3:0][6:0]  demand_tx_part;
+  logic [7:0][5:0]  demand_ty_part;
+  logic [3:0][4:0]  d_lane_set;
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      d_row_hot[0][r]   = cache_t_ty0[2:0] == 3'(r);
+      d_row_hot[1][r]   = cache_t_ty1[2:0] == 3'(r);
+      demand_ty_part[r] = d_row_hot[0][r] ? cache_t_ty0[8:3] : cache_t_ty1[8:3];
+    end
+    for (int c = 0; c < 4; c++) begin
+      d_col_hot[0][c]   = cache_t_tx0[1:0] == 2'(c);
+      d_col_hot[1][c]   = cache_t_tx1[1:0] == 2'(c);
+      demand_tx_part[c] = d_col_hot[0][c] ? cache_t_tx0[8:2] : cache_t_tx1[8:2];
+    end
+    for (int l = 0; l < 4; l++)
+      d_lane_set[l] = {l[1] ? cache_t_ty1[2:0] : cache_t_ty0[2:0],
+                       l[0] ? cache_t_tx1[1:0] : cache_t_tx0[1:0]};
   end
 
   // first read, lower lanes first
@@ -347,103 +425,169 @@ module ouzel_cache #(
   logic [8:0] chosen_ty;
 
   always_comb begin
-    chosen      = cache_t_valid & |cache_t_lane_first;
+    chosen      = cache_t_valid & |d_lane_first;
     chosen_lane = 2'd1;
-    if (cache_t_lane_first[0])
+    if (d_lane_first[0])
       chosen_lane = 2'd0;
-    if (cache_t_lane_first[3])
+    if (d_lane_first[3])
       chosen_lane = 2'd3;
-    if (cache_t_lane_first[2])
+    if (d_lane_first[2])
       chosen_lane = 2'd2;
-    chosen_tx = {cache_t_lane_tag[chosen_lane][12:6], cache_t_lane_set[chosen_lane][1:0]};
-    chosen_ty = {cache_t_lane_tag[chosen_lane][5:0], cache_t_lane_set[chosen_lane][4:2]};
+    chosen_tx = chosen_lane[0] ? cache_t_tx1 : cache_t_tx0;
+    chosen_ty = chosen_lane[1] ? cache_t_ty1 : cache_t_ty0;
   end
 
   // ---------------------------------------------------------------------------
   // Drift of the lens from one strip row to the next
   // ---------------------------------------------------------------------------
+  // The new column is registered first and compared in the next cycle.
   logic        cache_drift_seen;
   logic        cache_drift_right;
   logic        cache_drift_left;
+  logic        cache_drift_new;
+  logic [11:0] cache_drift_new_ix;
   logic [11:0] cache_drift_ix;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || frame_start) begin
+      cache_drift_new   <= 1'b0;
       cache_drift_seen  <= 1'b0;
       cache_drift_right <= 1'b0;
       cache_drift_left  <= 1'b0;
-    end else if (keep & cache_t_last) begin
-      cache_drift_seen <= 1'b1;
-      if (cache_drift_seen & (cache_t_ix != cache_drift_ix)) begin
-        cache_drift_right <= cache_t_ix > cache_drift_ix;
-        cache_drift_left  <= cache_t_ix < cache_drift_ix;
+    end else begin
+      cache_drift_new <= keep & cache_t_last;
+      if (cache_drift_new) begin
+        cache_drift_seen <= 1'b1;
+        if (cache_drift_seen & (cache_drift_new_ix != cache_drift_ix)) begin
+          cache_drift_right <= cache_drift_new_ix > cache_drift_ix;
+          cache_drift_left  <= cache_drift_new_ix < cache_drift_ix;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (keep & cache_t_last)
-      cache_drift_ix <= cache_t_ix;
+      cache_drift_new_ix <= cache_t_ix;
+    if (cache_drift_new)
+      cache_drift_ix <= cache_drift_new_ix;
   end
 
   // ---------------------------------------------------------------------------
   // Prefetch candidates: below, and below on the drift side
   // ---------------------------------------------------------------------------
   logic [1:0]       cand_valid;
-  logic [1:0][4:0]  cand_set;
-  logic [1:0][12:0] cand_tag;
+  logic [8:0]       cand_ty;
+  logic [1:0][8:0]  cand_tx;
 
   always_comb begin
-    logic [8:0] below_ty;
-    logic [8:0] side_tx;
-    logic       side_ok;
-    below_ty = chosen_ty + 9'd1;
-    side_tx  = cache_drift_right ? chosen_tx + 9'd1 : chosen_tx - 9'd1;
-    side_ok  = (cache_drift_right & (chosen_tx != cache_cfg_x_last))
-             | (cache_drift_left & (chosen_tx != 9'd0));
+    logic side_ok;
+    side_ok = (cache_drift_right & (chosen_tx != cache_cfg_x_last))
+            | (cache_drift_left & (chosen_tx != 9'd0));
     cand_valid[0] = chosen & (chosen_ty != cache_cfg_y_last);
     cand_valid[1] = cand_valid[0] & side_ok;
-    cand_set[0]   = {below_ty[2:0], chosen_tx[1:0]};
-    cand_tag[0]   = {chosen_tx[8:2], below_ty[8:3]};
-    cand_set[1]   = {below_ty[2:0], side_tx[1:0]};
-    cand_tag[1]   = {side_tx[8:2], below_ty[8:3]};
+    cand_ty       = chosen_ty + 9'd1;
+    cand_tx[0]    = chosen_tx;
+    cand_tx[1]    = cache_drift_right ? chosen_tx + 9'd1 : chosen_tx - 9'd1;
   end
 
   logic [1:0]       cache_d_pf_valid;
-  logic [1:0][4:0]  cache_d_pf_set;
-  logic [1:0][12:0] cache_d_pf_tag;
+  logic [8:0]       cache_d_pf_ty;
+  logic [1:0][8:0]  cache_d_pf_tx;
+  logic [3:0][2:0]  cache_d_pf_row_a;
+  logic [2:0]       cache_d_pf_row_b;
+
+  // Candidates skipped while the pass in D allocates are kept for the held
+  // cycles that follow, unless that pass brings its own.
+  logic pf_load;
+
+  assign pf_load = |cand_valid | ~(cache_t_valid & cache_t_miss);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || frame_start)
       cache_d_pf_valid <= 2'b00;
-    else if (run[1])
+    else if (run[1] & pf_load)
       cache_d_pf_valid <= cand_valid;
   end
 
   always_ff @(posedge d_clk) begin
-    cache_d_pf_set <= cand_set;
-    cache_d_pf_tag <= cand_tag;
+    if (pf_load) begin
+      cache_d_pf_ty <= cand_ty;
+      cache_d_pf_tx <= cand_tx;
+    end
   end
 
-  // The candidates are checked every cycle until replaced. A set that the
-  // pass in T or D may still allocate is left alone, so that no set is
-  // allocated twice.
-  logic [1:0] pf_alloc;
+  // kept copies of the row, one per column for the table read and one for
+  // the allocation
+  for (genvar c = 0; c < 4; c++) begin : g_pf_row
+    (* keep *)
+    always_ff @(posedge d_clk) begin
+      if (pf_load)
+        cache_d_pf_row_a[c] <= cand_ty[2:0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge d_clk) begin
+    if (pf_load)
+      cache_d_pf_row_b <= cand_ty[2:0];
+  end
+
+  // The candidates are checked every cycle until replaced. A candidate in a
+  // set of the pass in T waits, and no candidate is allocated while the pass
+  // in D allocates, so no set is allocated twice in a cycle. The check looks
+  // at tag bits tx[3:2] and ty[4:3] only; a false match only drops a
+  // prefetch.
+  logic [2:0]      pf_row;
+  logic [3:0][5:0] pf_row_word;
+  logic [1:0]      pf_alloc;
+  logic            demand_cycle;
+
+  assign pf_row       = cache_d_pf_ty[2:0];
+  assign demand_cycle = cache_t_valid & cache_t_miss;
+
+  // the row is read through its own copy of the row register
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [4:0] s;
+      s = {cache_d_pf_row_a[c], 2'(c)};
+      pf_row_word[c] = {entry_valid[s], entry_pending[s], entry_tag[s][7:6], entry_tag[s][1:0]};
+    end
+  end
 
   always_comb begin
+    logic t_here;
+    t_here = t_valid & (t_lens == LENS);
     for (int c = 0; c < 2; c++) begin
-      logic [4:0] set;
+      logic [1:0] col;
+      logic [5:0] word;
       logic       present;
       logic       conflict;
-      set      = cache_d_pf_set[c];
-      present  = entry_pending[set] | (entry_valid[set] & (entry_tag[set] == cache_d_pf_tag[c]));
-      conflict = 1'b0;
-      for (int l = 0; l < 4; l++) begin
-        conflict = conflict | (t_valid & (t_lens == LENS) & (lane_set[l] == set));
-        conflict = conflict | (cache_t_valid & (cache_t_lane_set[l] == set));
-      end
-      pf_alloc[c] = cache_d_pf_valid[c] & ~present & ~conflict;
+      col      = cache_d_pf_tx[c][1:0];
+      word     = pf_row_word[col];
+      present  = word[4] | (word[5] & (word[3:0] == {cache_d_pf_tx[c][3:2], cache_d_pf_ty[4:3]}));
+      conflict = t_here & ((pf_row == lane_row[0]) | (pf_row == lane_row[1]))
+                        & ((col == lane_col[0]) | (col == lane_col[1]));
+      pf_alloc[c] = cache_d_pf_valid[c] & ~present & ~conflict & ~demand_cycle;
     end
+  end
+
+  // Tag of an allocation by column and row of its set. Demand and prefetch
+  // allocations never share a cycle.
+  logic [3:0][6:0] alloc_tx_part;
+  logic [7:0][5:0] alloc_ty_part;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      if (demand_cycle)
+        alloc_tx_part[c] = demand_tx_part[c];
+      else if (cache_d_pf_tx[1][1:0] == 2'(c))
+        alloc_tx_part[c] = cache_d_pf_tx[1][8:2];
+      else
+        alloc_tx_part[c] = cache_d_pf_tx[0][8:2];
+    end
+    for (int r = 0; r < 8; r++)
+      alloc_ty_part[r] = demand_cycle ? demand_ty_part[r] : cache_d_pf_ty[8:3];
   end
 
   // ---------------------------------------------------------------------------
@@ -455,39 +599,31 @@ module ouzel_cache #(
   // the set is then valid.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 32; s++) begin
-      logic        complete;
-      logic        demand_alloc;
-      logic        prefetch_alloc;
-      logic        promote;
-      logic        wait_set;
-      logic        first_clear;
-      logic        taken;
-      logic [12:0] demand_tag;
-      logic [12:0] prefetch_tag;
+      logic complete;
+      logic demand_alloc;
+      logic prefetch_alloc;
+      logic promote;
+      logic wait_set;
+      logic first_clear;
+      logic taken;
 
       complete       = fill_we & fill_last & (fill_addr[7:3] == 5'(s));
       demand_alloc   = 1'b0;
       promote        = 1'b0;
       wait_set       = 1'b0;
-      demand_tag     = cache_t_lane_tag[0];
-      for (int l = 3; l >= 0; l--) begin
-        if (cache_t_lane_set[l] == 5'(s)) begin
+      for (int l = 0; l < 4; l++) begin
+        if (d_row_hot[l / 2][s / 4] & d_col_hot[l % 2][s % 4]) begin
           demand_alloc = demand_alloc | lane_alloc[l];
           promote      = promote | lane_promote[l];
           wait_set     = wait_set | lane_wait[l];
-          if (lane_alloc[l])
-            demand_tag = cache_t_lane_tag[l];
         end
       end
       prefetch_alloc = 1'b0;
-      prefetch_tag   = cache_d_pf_tag[0];
-      for (int c = 1; c >= 0; c--) begin
-        if (pf_alloc[c] & (cache_d_pf_set[c] == 5'(s))) begin
+      for (int c = 0; c < 2; c++) begin
+        if (pf_alloc[c] & (cache_d_pf_row_b == 3'(s / 4)) & (cache_d_pf_tx[c][1:0] == 2'(s % 4)))
           prefetch_alloc = 1'b1;
-          prefetch_tag   = cache_d_pf_tag[c];
-        end
       end
-      first_clear = chosen & (cache_t_lane_set[chosen_lane] == 5'(s));
+      first_clear = chosen & (d_lane_set[chosen_lane] == 5'(s));
       taken       = take & (take_set == 5'(s));
 
       if (!rst_sync_n || frame_start) begin
@@ -521,11 +657,39 @@ module ouzel_cache #(
           entry_req[s] <= 1'b0;
       end
 
-      if (demand_alloc)
-        entry_tag[s] <= demand_tag;
-      else if (prefetch_alloc)
-        entry_tag[s] <= prefetch_tag;
     end
+  end
+
+  // Tags are written only on allocation, through one clock gate per set.
+  for (genvar s = 0; s < 32; s++) begin : g_tag
+    logic demand_hit;
+    logic prefetch_hit;
+    logic tag_clk;
+
+    always_comb begin
+      demand_hit = 1'b0;
+      for (int l = 0; l < 4; l++)
+        demand_hit = demand_hit | (lane_alloc[l] & d_row_hot[l / 2][s / 4] & d_col_hot[l % 2][s % 4]);
+      prefetch_hit = 1'b0;
+      for (int c = 0; c < 2; c++)
+        prefetch_hit = prefetch_hit | (pf_alloc[c] & (cache_d_pf_row_b == 3'(s / 4))
+                                                   & (cache_d_pf_tx[c][1:0] == 2'(s % 4)));
+    end
+
+    ouzel_clock_gate u_gate_tag (
+      .clk     (clk),
+      .enable  (demand_hit | prefetch_hit),
+      .scan_en (scan_en),
+      .gclk    (tag_clk)
+    );
+
+    logic [12:0] entry_stored_tag;
+
+    always_ff @(posedge tag_clk) begin
+      entry_stored_tag <= {alloc_tx_part[s % 4], alloc_ty_part[s / 4]};
+    end
+
+    assign entry_tag[s] = entry_stored_tag;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module ouzel_fill (
   input  logic                  clk,
   input  logic                  rst_sync_n,
+  input  logic                  scan_en,
   input  logic [8:0]            cfg_tiles_x,
   input  logic [1:0][39:8]      cfg_lens_base,
 
@@ -61,6 +62,7 @@ module ouzel_fill (
     ISSUE_PICK,
     ISSUE_TAKE,
     ISSUE_MULTIPLY,
+    ISSUE_INDEX,
     ISSUE_ADD,
     ISSUE_ADDRESS
   } issue_state_t;
@@ -105,7 +107,9 @@ module ouzel_fill (
   logic         fill_pick_prefetch;
   logic [8:0]   fill_tx;
   logic [8:0]   fill_ty;
-  logic [17:0]  fill_product;
+  logic [13:0]  fill_product_low;
+  logic [12:0]  fill_product_high;
+  logic [17:0]  fill_index;
   logic [39:8]  fill_tile_base;
   logic         fill_ar_valid;
   logic         ar_done;
@@ -126,6 +130,8 @@ module ouzel_fill (
         ISSUE_TAKE:
           fill_state <= ISSUE_MULTIPLY;
         ISSUE_MULTIPLY:
+          fill_state <= ISSUE_INDEX;
+        ISSUE_INDEX:
           fill_state <= ISSUE_ADD;
         ISSUE_ADD: begin
           fill_state    <= ISSUE_ADDRESS;
@@ -150,10 +156,14 @@ module ouzel_fill (
       fill_tx <= take_tx[fill_pick_lens];
       fill_ty <= take_ty[fill_pick_lens];
     end
-    if (fill_state == ISSUE_MULTIPLY)
-      fill_product <= fill_ty * cfg_tiles_x;
+    if (fill_state == ISSUE_MULTIPLY) begin
+      fill_product_low  <= 14'(fill_ty[4:0] * cfg_tiles_x);
+      fill_product_high <= 13'(fill_ty[8:5] * cfg_tiles_x);
+    end
+    if (fill_state == ISSUE_INDEX)
+      fill_index <= 18'(fill_product_low) + {fill_product_high, 5'd0} + 18'(fill_tx);
     if (fill_state == ISSUE_ADD)
-      fill_tile_base <= cfg_lens_base[fill_pick_lens] + 32'(fill_product + 18'(fill_tx));
+      fill_tile_base <= cfg_lens_base[fill_pick_lens] + 32'(fill_index);
   end
 
   assign m_axi_araddr  = {fill_tile_base, 8'h00};
@@ -180,9 +190,33 @@ module ouzel_fill (
   logic            beat;
   logic            slot_pop;
 
-  assign slot_head = fill_slot[slot_read];
-  assign beat      = m_axi_rvalid & (slot_count != 4'd0);
-  assign slot_pop  = beat & (fill_beat == 4'd15);
+  // R channel port register
+  logic         fill_r_valid;
+  logic [127:0] fill_r_data;
+  logic         fill_r_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n)
+      fill_r_valid <= 1'b0;
+    else
+      fill_r_valid <= m_axi_rvalid;
+  end
+
+  always_ff @(posedge clk) begin
+    fill_r_data  <= m_axi_rdata;
+    fill_r_error <= m_axi_rresp != 2'b00;
+  end
+
+  // A read counts as outstanding until its last beat has passed the port
+  // register, so the count moves by one either way from precomputed values.
+  logic [3:0] slot_count_up;
+  logic [3:0] slot_count_down;
+
+  assign slot_head       = fill_slot[slot_read];
+  assign beat            = fill_r_valid & (slot_count != 4'd0);
+  assign slot_pop        = beat & (fill_beat == 4'd15);
+  assign slot_count_up   = slot_count + 4'd1;
+  assign slot_count_down = slot_count - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -195,7 +229,10 @@ module ouzel_fill (
         slot_write <= slot_write + 3'd1;
       if (slot_pop)
         slot_read <= slot_read + 3'd1;
-      slot_count <= slot_count + 4'(ar_done) - 4'(slot_pop);
+      if (ar_done & ~slot_pop)
+        slot_count <= slot_count_up;
+      else if (slot_pop & ~ar_done)
+        slot_count <= slot_count_down;
       if (beat)
         fill_beat <= fill_beat + 4'd1;
     end
@@ -210,9 +247,10 @@ module ouzel_fill (
   // Beat buffer and bank writes
   // ---------------------------------------------------------------------------
   // Beat k goes to entry k mod 4. Write A (word x[2] = 0) follows beat 4j+2
-  // and write B (x[2] = 1) beat 4j+3; each is announced in the cycle after
-  // its beat and made in the cycle after that, while the hold is set.
-  logic [3:0][127:0] fill_buffer;
+  // and write B (x[2] = 1) beat 4j+3. Each is announced in the cycle after
+  // its beat leaves the port register and made in the cycle after that,
+  // while the hold is set.
+  logic [127:0]      fill_buffer [4];
   logic              announce;
   logic              fill_n_valid;
   logic              fill_n_lens;
@@ -222,9 +260,24 @@ module ouzel_fill (
 
   assign announce = beat & fill_beat[1];
 
-  always_ff @(posedge clk) begin
-    if (beat)
-      fill_buffer[fill_beat[1:0]] <= m_axi_rdata;
+  // one clock gate per buffer entry, opened by the beat that it stores
+  for (genvar k = 0; k < 4; k++) begin : g_buffer
+    logic entry_clk;
+
+    ouzel_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (beat & (fill_beat[1:0] == 2'(k))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [127:0] fill_beat_data;
+
+    always_ff @(posedge entry_clk) begin
+      fill_beat_data <= fill_r_data;
+    end
+
+    assign fill_buffer[k] = fill_beat_data;
   end
 
   always_ff @(posedge clk) begin
@@ -235,7 +288,7 @@ module ouzel_fill (
     end else begin
       fill_n_valid <= announce;
       fill_we      <= {fill_n_valid & fill_n_lens, fill_n_valid & ~fill_n_lens};
-      ev_axi_error <= beat & (m_axi_rresp != 2'b00);
+      ev_axi_error <= beat & fill_r_error;
     end
   end
 

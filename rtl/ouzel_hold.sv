@@ -34,6 +34,7 @@ module ouzel_hold (
   output logic        t_first,
   output logic        t_catch,
   output logic [1:0]  t_run,
+  output logic [1:0][4:0] t_index,
 
   // stage enables
   output logic [15:0] front_run,
@@ -58,10 +59,17 @@ module ouzel_hold (
   logic                 hold_h;
   logic                 from_replay;
 
+  // The select of the T pass is held in four kept copies of twelve bits
+  // each, so that it reaches both caches without a buffer tree.
+  logic [3:0] hold_select;
+
   assign x2_pass     = {x2_lens, x2_sx, x2_sy, x2_w, x2_kind, x2_last, x2_first};
   assign from_replay = hold_replay_count != 2'd0;
-  assign t_pass      = from_replay ? hold_replay_head : x2_pass;
-  assign t_valid     = from_replay | x2_valid;
+  assign t_valid     = hold_select[3] | x2_valid;
+
+  for (genvar g = 0; g < 4; g++) begin : g_select
+    assign t_pass[12*g +: 12] = hold_select[g] ? hold_replay_head[12*g +: 12] : x2_pass[12*g +: 12];
+  end
 
   assign {t_lens, t_sx, t_sy, t_w, t_kind, t_last, t_first} = t_pass;
 
@@ -107,6 +115,33 @@ module ouzel_hold (
       hold_replay_count <= replay_count_next;
   end
 
+  // Each cache gets its own copy of the set bits {sy[10:8], sx[9:8]}, which
+  // steer its whole table read.
+  logic [1:0] hold_index_select;
+
+  for (genvar c = 0; c < 2; c++) begin : g_index
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n)
+        hold_index_select[c] <= 1'b0;
+      else
+        hold_index_select[c] <= replay_count_next != 2'd0;
+    end
+
+    assign t_index[c] = hold_index_select[c] ? {hold_replay_head[23:21], hold_replay_head[39:38]}
+                                             : {x2_sy[10:8], x2_sx[9:8]};
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_select_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n)
+        hold_select[g] <= 1'b0;
+      else
+        hold_select[g] <= replay_count_next != 2'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (catch_now) begin
       hold_replay_head <= hold_copy;
@@ -125,10 +160,10 @@ module ouzel_hold (
   // ---------------------------------------------------------------------------
   // Hold register and replicated enables
   // ---------------------------------------------------------------------------
-  // Each enable copy is its own flop so that it drives only a few gates.
-  (* keep *) logic [15:0] hold_front_run;
-  (* keep *) logic [15:0] hold_back_run;
-  (* keep *) logic [1:0]  hold_t_run;
+  // Each enable copy is its own kept flop so that it drives only a few gates.
+  logic [15:0] hold_front_run;
+  logic [15:0] hold_back_run;
+  logic [1:0]  hold_t_run;
   logic front_next;
   logic back_next;
 
@@ -146,7 +181,8 @@ module ouzel_hold (
   end
 
   for (genvar i = 0; i < 16; i++) begin : g_front
-    (* keep *) logic copy;
+    logic copy;
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_sync_n)
         copy <= 1'b1;
@@ -157,7 +193,8 @@ module ouzel_hold (
   end
 
   for (genvar i = 0; i < 16; i++) begin : g_back
-    (* keep *) logic copy;
+    logic copy;
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_sync_n)
         copy <= 1'b1;
@@ -168,7 +205,8 @@ module ouzel_hold (
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_t
-    (* keep *) logic copy;
+    logic copy;
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_sync_n)
         copy <= 1'b1;

@@ -7,7 +7,8 @@
 -- firing is one clock cycle; its parameters are the inputs of that cycle.
 -- A tile is two beats and two bank writes. The five-cycle address pipeline
 -- of the fill unit is one register. The drift-side prefetch candidate is
--- left out (the tile below is the only candidate).
+-- left out (the tile below is the only candidate). A prefetch check may
+-- also skip for no reason (the RTL compares only part of the tag).
 
 const
   NPASSES : 4;
@@ -223,7 +224,7 @@ end;
 -- ---------------------------------------------------------------------------
 
 ruleset offer : 0 .. NKINDS; out_high : boolean; mem_ar : boolean;
-        mem_r : boolean do
+        mem_r : boolean; pf_skip : boolean do
 rule "cycle"
   true
 ==>
@@ -382,8 +383,9 @@ begin
       skip := skip | uses(t_pass.kind, pset);
     endif;
     if s.t_valid then
-      skip := skip | uses(s.t_pass.kind, pset);
+      skip := skip | s.t_miss;
     endif;
+    skip := skip | pf_skip;
     if !skip then
       cover "prefetch allocation" true;
       if s.state[pset] = Valid then
@@ -399,11 +401,14 @@ begin
     endif;
   endif;
 
+  -- candidates skipped while the pass in D allocates are kept for the
+  -- held cycles that follow, unless that pass brings its own
   if back_run then
-    n.pf_valid := cand_ok;
     if cand_ok then
+      n.pf_valid := true;
       n.pf_tile := cand;
-    else
+    elsif !(s.t_valid & s.t_miss) then
+      n.pf_valid := false;
       undefine n.pf_tile;
     endif;
   endif;

@@ -44,6 +44,7 @@ module cache_tb;
   logic        t_first;
   logic        t_catch;
   logic [1:0]  t_run;
+  logic [1:0][4:0] t_index;
   logic [15:0] front_run;
   logic [15:0] back_run;
   logic        hold_active;
@@ -132,6 +133,7 @@ module cache_tb;
     .t_first         (t_first),
     .t_catch         (t_catch),
     .t_run           (t_run),
+    .t_index         (t_index),
     .front_run       (front_run),
     .back_run        (back_run),
     .hold_active     (hold_active),
@@ -157,6 +159,7 @@ module cache_tb;
       .t_last      (t_last),
       .t_first     (t_first),
       .t_catch     (t_catch),
+      .t_index     (t_index[l]),
       .miss        (cache_miss[l]),
       .waiting     (cache_waiting[l]),
       .req         (req[l]),
@@ -211,6 +214,7 @@ module cache_tb;
   ouzel_fill u_fill (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
+    .scan_en         (1'b0),
     .cfg_tiles_x     (cfg_tiles_x),
     .cfg_lens_base   (cfg_lens_base),
     .req             (req),
@@ -280,17 +284,16 @@ module cache_tb;
       if (rst_sync_n) begin
         for (int k = 0; k < 4; k++) begin
           if (g_lens[l].u_cache.lane_wait[k] && fill_we[l] && fill_last
-              && fill_addr[7:3] == g_lens[l].u_cache.cache_t_lane_set[k])
+              && fill_addr[7:3] == g_lens[l].u_cache.d_lane_set[k])
             n_wait_on_write++;
           if (g_lens[l].u_cache.lane_promote[k]
-              && g_lens[l].u_cache.entry_req[g_lens[l].u_cache.cache_t_lane_set[k]]
-              && !g_lens[l].u_cache.entry_demand[g_lens[l].u_cache.cache_t_lane_set[k]])
+              && g_lens[l].u_cache.entry_req[g_lens[l].u_cache.d_lane_set[k]]
+              && !g_lens[l].u_cache.entry_demand[g_lens[l].u_cache.d_lane_set[k]])
             n_promote++;
         end
         for (int c = 0; c < 2; c++) begin
           if (g_lens[l].u_cache.cache_d_pf_valid[c] && !g_lens[l].u_cache.pf_alloc[c]
-              && !g_lens[l].u_cache.entry_pending[g_lens[l].u_cache.cache_d_pf_set[c]]
-              && !g_lens[l].u_cache.entry_valid[g_lens[l].u_cache.cache_d_pf_set[c]])
+              && !g_lens[l].u_cache.pf_row_word[g_lens[l].u_cache.cache_d_pf_tx[c][1:0]][5:4])
             n_pf_excluded++;
         end
       end
