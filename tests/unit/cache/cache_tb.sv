@@ -23,6 +23,25 @@ module cache_tb;
     cycle <= cycle + 1;
 
   // ---------------------------------------------------------------------------
+  // Inputs of the units, computed at the rising edge and handed over at the
+  // falling edge, so that no gated clock sees them change early
+  // ---------------------------------------------------------------------------
+  logic             drive_rst = 1'b0;
+  logic             drive_frame_start = 1'b0;
+  logic [8:0]       drive_tiles_x = 9'd8;
+  logic [8:0]       drive_tiles_y = 9'd8;
+  logic [1:0][39:8] drive_lens_base = '0;
+  logic             drive_x2_valid = 1'b0;
+  logic [47:0]      drive_x2_pass = '0;
+  logic             drive_out_high = 1'b0;
+  logic             drive_arready = 1'b0;
+  logic             drive_rvalid = 1'b0;
+  logic [127:0]     drive_rdata = '0;
+  logic [1:0]       drive_rresp = 2'b00;
+  logic             drive_rlast = 1'b0;
+
+
+  // ---------------------------------------------------------------------------
   // Units under test
   // ---------------------------------------------------------------------------
   logic        x2_valid;
@@ -49,7 +68,7 @@ module cache_tb;
   logic [15:0] back_run;
   logic        hold_active;
   logic        ev_demand_miss;
-  logic        out_high = 1'b0;
+  logic        out_high;
 
   logic [1:0]       cache_miss;
   logic [1:0]       cache_waiting;
@@ -77,9 +96,9 @@ module cache_tb;
   logic [2:0]   m_axi_arprot;
   logic         m_axi_arvalid;
   logic         m_axi_arready = 1'b0;
-  logic [127:0] m_axi_rdata = '0;
-  logic [1:0]   m_axi_rresp = 2'b00;
-  logic         m_axi_rlast = 1'b0;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
   logic         m_axi_rvalid = 1'b0;
   logic         m_axi_rready;
 
@@ -106,6 +125,22 @@ module cache_tb;
   logic [1:0]  d_kind;
   logic        d_last;
   logic        d_first;
+
+  always @(negedge clk) begin
+    rst_sync_n    <= drive_rst;
+    frame_start   <= drive_frame_start;
+    cfg_tiles_x   <= drive_tiles_x;
+    cfg_tiles_y   <= drive_tiles_y;
+    cfg_lens_base <= drive_lens_base;
+    x2_valid      <= drive_x2_valid;
+    {x2_lens, x2_sx, x2_sy, x2_w, x2_kind, x2_last, x2_first} <= drive_x2_pass;
+    out_high      <= drive_out_high;
+    m_axi_arready <= drive_arready;
+    m_axi_rvalid  <= drive_rvalid;
+    m_axi_rdata   <= drive_rdata;
+    m_axi_rresp   <= drive_rresp;
+    m_axi_rlast   <= drive_rlast;
+  end
 
   ouzel_hold u_hold (
     .clk             (clk),
@@ -349,17 +384,17 @@ module cache_tb;
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
-      x2_valid <= 1'b0;
+      drive_x2_valid <= 1'b0;
     end else if (front_run[0]) begin
       if (issue_q.size() != 0 && $urandom_range(99) >= 32'(bubble_pct)) begin
         pass_t p;
         p = issue_q.pop_front();
         expect_q.push_back(p);
-        x2_valid   <= 1'b1;
-        {x2_lens, x2_sx, x2_sy, x2_w, x2_kind, x2_last, x2_first} <= p;
+        drive_x2_valid   <= 1'b1;
+        drive_x2_pass <= p;
         last_issue <= cycle;
       end else begin
-        x2_valid <= 1'b0;
+        drive_x2_valid <= 1'b0;
       end
     end
   end
@@ -402,8 +437,8 @@ module cache_tb;
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
-      m_axi_arready <= 1'b0;
-      m_axi_rvalid  <= 1'b0;
+      drive_arready <= 1'b0;
+      drive_rvalid  <= 1'b0;
       read_q.delete();
       beat_k = 0;
     end else begin
@@ -419,7 +454,7 @@ module cache_tb;
         if (read_q.size() > 8)
           fail("more than eight reads outstanding");
       end
-      m_axi_arready <= $urandom_range(99) < 32'(ar_ready_pct);
+      drive_arready <= $urandom_range(99) < 32'(ar_ready_pct);
 
       if (m_axi_rvalid & m_axi_rready) begin
         if (beat_k == 15) begin
@@ -439,19 +474,19 @@ module cache_tb;
         int row;
         if (r_gap_pct < 0 && beat_k == 14)
           stall_left = 3;
-        m_axi_rvalid <= 1'b1;
+        drive_rvalid <= 1'b1;
         row = 8 * read_q[0].ty + (beat_k >> 1);
         for (int j = 0; j < 4; j++)
-          m_axi_rdata[32*j +: 32] <= {2'b00, img(read_q[0].lens, 8 * read_q[0].tx + 4 * (beat_k & 1) + j, row)};
+          drive_rdata[32*j +: 32] <= {2'b00, img(read_q[0].lens, 8 * read_q[0].tx + 4 * (beat_k & 1) + j, row)};
         if ($urandom_range(99) < 32'(error_pct)) begin
-          m_axi_rresp <= 2'b10;
+          drive_rresp <= 2'b10;
           n_error_beats++;
         end else begin
-          m_axi_rresp <= 2'b00;
+          drive_rresp <= 2'b00;
         end
-        m_axi_rlast <= beat_k == 15;
+        drive_rlast <= beat_k == 15;
       end else begin
-        m_axi_rvalid <= 1'b0;
+        drive_rvalid <= 1'b0;
       end
     end
   end
@@ -804,12 +839,12 @@ module cache_tb;
   always @(posedge clk) begin
     case (seq)
       SEQ_RESET: begin
-        cfg_tiles_x   <= 9'd8;
-        cfg_tiles_y   <= 9'd8;
-        cfg_lens_base <= '0;
+        drive_tiles_x   <= 9'd8;
+        drive_tiles_y   <= 9'd8;
+        drive_lens_base <= '0;
         seq_wait <= seq_wait + 1;
         if (seq_wait == 4) begin
-          rst_sync_n <= 1'b1;
+          drive_rst <= 1'b1;
           seq        <= SEQ_CONFIG;
         end
       end
@@ -819,10 +854,10 @@ module cache_tb;
         end else begin
           now = frames[frame_index];
           $display("frame %0d: %s", frame_index, now.name);
-          cfg_tiles_x      <= 9'(now.tiles_x);
-          cfg_tiles_y      <= 9'(now.tiles_y);
-          cfg_lens_base[0] <= 32'h0120_0000 + 32'($urandom_range(255));
-          cfg_lens_base[1] <= 32'h7F00_0000 + 32'($urandom_range(255));
+          drive_tiles_x      <= 9'(now.tiles_x);
+          drive_tiles_y      <= 9'(now.tiles_y);
+          drive_lens_base[0] <= 32'h0120_0000 + 32'($urandom_range(255));
+          drive_lens_base[1] <= 32'h7F00_0000 + 32'($urandom_range(255));
           lat_min      = now.lat_min;
           lat_max      = now.lat_max;
           bubble_pct   = now.bubble_pct;
@@ -835,7 +870,7 @@ module cache_tb;
       end
       SEQ_START: begin
         seq_wait <= seq_wait + 1;
-        frame_start <= seq_wait == 2;
+        drive_frame_start <= seq_wait == 2;
         if (seq_wait == 2) begin
           foreach (frame_read[l, x, y])
             frame_read[l][x][y] = 1'b0;
@@ -847,7 +882,7 @@ module cache_tb;
         end
       end
       SEQ_RUN: begin
-        frame_start <= 1'b0;
+        drive_frame_start <= 1'b0;
         seq_wait    <= seq_wait + 1;
         if (issue_q.size() == 0 && expect_q.size() == 0 && fill_idle && read_q.size() == 0
             && !m_axi_arvalid && !u_fill.fill_n_valid) begin
@@ -901,12 +936,12 @@ module cache_tb;
   // out_high: random, or a two-cycle pulse at a fixed offset from the frame start
   always @(posedge clk) begin
     if (seq != SEQ_RUN)
-      out_high <= 1'b0;
+      drive_out_high <= 1'b0;
     else if (now.out_high_at >= 0)
-      out_high <= (cycle - frame_begin) == now.out_high_at
+      drive_out_high <= (cycle - frame_begin) == now.out_high_at
                || (cycle - frame_begin) == now.out_high_at + 1;
     else
-      out_high <= $urandom_range(99) < 32'(now.out_high_pct);
+      drive_out_high <= $urandom_range(99) < 32'(now.out_high_pct);
   end
 
 endmodule
