@@ -77,11 +77,14 @@ $(BUILD)/3_place.odb: $(BUILD)/place.inputs
 $(BUILD)/3_1_global.odb: $(BUILD)/place.inputs
 	$(call run_logged,3_1_global,FLOW_STOP=global $(OPENROAD) $(BLOCK)/place.tcl)
 
+# every report runs, and the target fails if any of them misses
+REPORT_SCRIPTS := stage_table register_fanout vt_share utilization
 reports: $(BUILD)/3_place.odb
-	$(OPENROAD) flow/scripts/stage_table.tcl
-	$(OPENROAD) flow/scripts/register_fanout.tcl
-	$(OPENROAD) flow/scripts/vt_share.tcl
-	$(OPENROAD) flow/scripts/utilization.tcl
+	@failed=""; \
+	for script in $(REPORT_SCRIPTS); do \
+	  $(OPENROAD) flow/scripts/$$script.tcl || failed="$$failed $$script"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reports failed:$$failed"; exit 1; fi
 
 cts: $(BUILD)/3_place.odb
 	$(call run_logged,4_cts,$(OPENROAD) $(BLOCK)/clock.tcl)

@@ -21,9 +21,9 @@ set tech  [[ord::get_db] getTech]
 # Outline
 # ----------------------------------------------------------------------------
 # The core holds the synthesized cells and the SRAMs at the planned
-# utilization, and the die is 1.4 times as tall as it is wide. The core
-# height is rounded to eight rows so that the top banks sit on the M4
-# tracks one row fraction below the north edge.
+# utilization, and the die is 1.4 times as tall as it is wide. The row
+# count is moved by at most four rows so that the top banks, 156 rows tall,
+# stand on the M4 pin tracks right under the north edge.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -50,8 +50,14 @@ set die_w [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 set core_sites [expr {int(round(($die_w - 2.0 * $m) / $site_width))}]
 set core_w     [expr {$core_sites * $site_width}]
 set core_rows  [expr {int(round(($aspect * $die_w - 2.0 * $m) / $row_height))}]
-while {![on_track_pitch [expr {$m + ($core_rows - $bank_rows) * $row_height}] 0.048]} {
-  incr core_rows
+foreach step {0 1 -1 2 -2 3 -3 4} {
+  if {[on_track_pitch [expr {$m + ($core_rows + $step - $bank_rows) * $row_height}] 0.048]} {
+    incr core_rows $step
+    break
+  }
+}
+if {![on_track_pitch [expr {$m + ($core_rows - $bank_rows) * $row_height}] 0.048]} {
+  error "floorplan.tcl: no row count near the target puts the banks on the M4 tracks"
 }
 set core_h [expr {$core_rows * $row_height}]
 set die_w  [expr {$core_w + 2.0 * $m}]

@@ -47,17 +47,34 @@ estimate_parasitics -placement
 # Registers by stage
 # ----------------------------------------------------------------------------
 set pattern "^([join $units |])_(\[a-z\]\[0-9\]*)_"
+
+# item registers between units keep the names of the interface
+set interfaces {
+  {^u_project\.x2_}    project_x2
+  {^u_cache[01]\.d_}   cache_d
+}
 set members [dict create]
 foreach cell [get_cells *] {
   if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
     continue
   }
-  set leaf [lindex [split [get_full_name $cell] ./] end]
+  set name [get_full_name $cell]
+  set leaf [lindex [split $name ./] end]
+  set group ""
   if {[regexp $pattern $leaf -> unit stage]} {
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin lib_pin_name] eq "D"} {
-        dict lappend members ${unit}_$stage $pin
-      }
+    set group ${unit}_$stage
+  }
+  foreach {item stage} $interfaces {
+    if {[regexp $item $name]} {
+      set group $stage
+    }
+  }
+  if {$group eq ""} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      dict lappend members $group $pin
     }
   }
 }
