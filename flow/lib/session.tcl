@@ -36,6 +36,14 @@ proc start_session {} {
   global threads
   set_thread_count $threads
   suppress_message STA 1212
+  set ::step_start [clock seconds]
+}
+
+# run time of the step that just ended, for the run records
+proc step_done {name} {
+  set now [clock seconds]
+  puts [format "step %-28s %6d s" $name [expr {$now - $::step_start}]]
+  set ::step_start $now
 }
 
 proc open_stage {name corners} {

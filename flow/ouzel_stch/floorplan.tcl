@@ -203,3 +203,4 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjust
 source $block_dir/pdn.tcl
 
 save_stage 2_floorplan
+step_done floorplan

@@ -23,6 +23,7 @@ if {![file exists $scan_swap]} {
   error "place.tcl: $scan_swap is missing, the scan flip-flops cannot be swapped in"
 }
 source $scan_swap
+step_done scan_swap
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -31,6 +32,7 @@ source $scan_swap
 # buffer is inserted by hand. The clock ports get their buffers from the tree.
 buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
 buffer_unbuffered_inputs [lindex $buffer_cell 0] {clk apb_clk}
+step_done port_buffers
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -38,6 +40,7 @@ buffer_unbuffered_inputs [lindex $buffer_cell 0] {clk apb_clk}
 global_placement -timing_driven -density $place_density \
   -pad_left 1 -pad_right 1
 estimate_parasitics -placement
+step_done global_placement
 
 # ----------------------------------------------------------------------------
 # Scan stitch
@@ -51,6 +54,7 @@ source $scan_stitch
 estimate_parasitics -placement
 buffer_unbuffered_inputs [lindex $buffer_cell 0] {clk apb_clk}
 global_connect
+step_done scan_stitch
 save_stage 3_1_global
 if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "global"} {
   exit
@@ -68,11 +72,13 @@ set_case_analysis 0 [get_ports scan_en]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
+step_done repair_design
 
 # ----------------------------------------------------------------------------
 # Setup repair at the slow corner, clocks still ideal
 # ----------------------------------------------------------------------------
 repair_timing -setup -repair_tns 100 -verbose
+step_done repair_timing
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -80,6 +86,7 @@ global_connect
 estimate_parasitics -placement
 
 save_stage 3_place
+step_done legalize
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -87,3 +94,4 @@ save_stage 3_place
 write_timing_report $report_dir/place_timing.txt
 write_congestion_report $report_dir/place_congestion.txt
 write_layout_image $report_dir/place.png
+step_done reports

@@ -34,17 +34,19 @@ set dbu   [$block getDbUnitsPerMicron]
 # Constraints
 # ----------------------------------------------------------------------------
 # read_constraints stops on any warning, such as a name that matches nothing.
-# Each mode is read in a session of its own, so the shift SDC is only
-# checked for names here and timed in its own run.
-set modes {func shift}
+# The functional mode is the one checked here: in shift mode OpenSTA passes
+# no clock through a clock gate whose SE is held at 1, so the gated flops
+# would read as unconstrained. The shift SDC is held to its limits by the
+# early sign-off run.
+set mode func
 if {[info exists ::env(MODE)]} {
-  set modes $::env(MODE)
+  set mode $::env(MODE)
 }
 set problems {}
-if {[catch {read_constraints [lindex $modes 0]} message]} {
+if {[catch {read_constraints $mode} message]} {
   lappend problems $message
 }
-verdict sdc $problems "constraints/[lindex $modes 0].sdc read without a warning"
+verdict sdc $problems "constraints/$mode.sdc read without a warning"
 
 set problems {}
 foreach error [sta::check_timing_cmd 0 1 1 1 1 1 1] {
