@@ -99,7 +99,7 @@ module ouzel_regs_apb
   // ---------------------------------------------------------------------------
   // Address decode
   // ---------------------------------------------------------------------------
-  logic        setup;
+  logic        transfer_start;
   logic        access_end;
   logic [9:0]  word;
   logic        aligned;
@@ -119,11 +119,14 @@ module ouzel_regs_apb
   logic [1:0]  access_kind;
   logic [7:0]  access_index;
 
-  assign setup      = apb_psel & ~apb_penable;
-  assign access_end = apb_psel & apb_penable & resp_ready;
-  assign word       = apb_paddr[11:2];
-  assign aligned    = apb_paddr[1:0] == 2'b00;
-  assign coef_index = word[2:0];
+  // A transfer is taken in any cycle with psel and no response under way,
+  // not only in its setup phase, because a setup phase that falls in the
+  // reset release is never seen and its access phase must still complete.
+  assign transfer_start = apb_psel & ~resp_ready & ~access_wait;
+  assign access_end     = apb_psel & apb_penable & resp_ready;
+  assign word           = apb_paddr[11:2];
+  assign aligned        = apb_paddr[1:0] == 2'b00;
+  assign coef_index     = word[2:0];
 
   assign hit_id      = aligned & (apb_paddr == ADDR_ID);
   assign hit_control = aligned & (apb_paddr == ADDR_CONTROL);
@@ -269,7 +272,7 @@ module ouzel_regs_apb
       resp_ready  <= 1'b0;
       resp_error  <= 1'b0;
       resp_rdata  <= 32'd0;
-    end else if (setup) begin
+    end else if (transfer_start) begin
       if (refused | ~is_core) begin
         resp_ready <= 1'b1;
         resp_error <= refused;
