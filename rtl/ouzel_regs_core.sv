@@ -121,8 +121,6 @@ module ouzel_regs_core
       tbl_write  <= 1'b0;
       tbl_access <= 1'b0;
       core_ack   <= 1'b0;
-      core_rdata <= 32'd0;
-      core_error <= 1'b0;
     end else begin
       tbl_access <= 1'b0;
 
@@ -139,21 +137,29 @@ module ouzel_regs_core
         req_wdata  <= apb_req_wdata;
         tbl_write  <= apb_req_kind == REQ_SEAM_WRITE;
         tbl_access <= apb_req_kind[1] & ~frame_busy;
-        core_error <= apb_req_kind[1] & frame_busy;
       end else if (req_active & ~req_kind[1]) begin
         req_active <= 1'b0;
         core_ack   <= 1'b1;
-        core_rdata <= (req_kind == REQ_REG_READ) ? read_value : 32'd0;
       end else if (req_active & ~req_step) begin
         req_step   <= 1'b1;
       end else if (req_active) begin
         req_active <= 1'b0;
         core_ack   <= 1'b1;
-        core_rdata <= (req_kind == REQ_SEAM_READ) & ~core_error ? tbl_rdata : 32'd0;
       end else if (core_ack & ~req_sync) begin
         core_ack   <= 1'b0;
       end
     end
+  end
+
+  // The answer has no reset, so that an acknowledge already on its way when
+  // the core reset asserts still carries the word it was sent with.
+  always_ff @(posedge clk) begin
+    if (accept)
+      core_error <= apb_req_kind[1] & frame_busy;
+    if (req_active & ~req_kind[1])
+      core_rdata <= (req_kind == REQ_REG_READ) ? read_value : 32'd0;
+    else if (req_active & req_step)
+      core_rdata <= (req_kind == REQ_SEAM_READ) & ~core_error ? tbl_rdata : 32'd0;
   end
 
   assign tbl_addr  = req_index;
