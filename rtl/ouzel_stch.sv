@@ -200,6 +200,7 @@ module ouzel_stch #(
   logic                             t_last;
   logic                             t_first;
   logic                             t_catch;
+  logic [1:0][4:0]                  t_index;
 
   // caches and fill
   logic [1:0]                       cache_miss;
@@ -511,6 +512,7 @@ module ouzel_stch #(
     .t_last          (t_last),
     .t_first         (t_first),
     .t_catch         (t_catch),
+    .t_index         (t_index),
     .t_run           (t_run),
     .front_run       (front_run),
     .back_run        (back_run),
@@ -538,6 +540,7 @@ module ouzel_stch #(
     .t_last      (t_last),
     .t_first     (t_first),
     .t_catch     (t_catch),
+    .t_index     (t_index[0]),
     .miss        (cache_miss[0]),
     .waiting     (cache_waiting[0]),
     .req         (cache_req[0]),
@@ -583,6 +586,7 @@ module ouzel_stch #(
     .t_last      (t_last),
     .t_first     (t_first),
     .t_catch     (t_catch),
+    .t_index     (t_index[1]),
     .miss        (cache_miss[1]),
     .waiting     (cache_waiting[1]),
     .req         (cache_req[1]),
@@ -611,6 +615,7 @@ module ouzel_stch #(
   ouzel_fill u_fill (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
+    .scan_en         (scan_en),
     .cfg_tiles_x     (cfg_tiles_x),
     .cfg_lens_base   (cfg_lens_base),
     .req             (cache_req),
