@@ -89,9 +89,14 @@ module ouzel_passq (
   logic   lens;
   logic   [1:0] kind;
 
-  assign arriving = '{vx: seam_w3_vx, vy: seam_w3_vy, vz: seam_w3_vz, w: seam_weight,
-                      lens0_only: seam_lens0_only, lens1_only: seam_lens1_only,
-                      last: seam_w3_last, first: seam_w3_first};
+  assign arriving.vx         = seam_w3_vx;
+  assign arriving.vy         = seam_w3_vy;
+  assign arriving.vz         = seam_w3_vz;
+  assign arriving.w          = seam_weight;
+  assign arriving.lens0_only = seam_lens0_only;
+  assign arriving.lens1_only = seam_lens1_only;
+  assign arriving.last       = seam_w3_last;
+  assign arriving.first      = seam_w3_first;
 
   assign stored     = passq_count != 4'd0;
   assign head       = stored ? passq_entry[passq_read_pointer] : arriving;

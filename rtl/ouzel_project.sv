@@ -88,9 +88,16 @@ module ouzel_project #(
 
   pass_t q_pass;
 
-  assign q_pass = '{lens: passq_q_lens, kind: passq_q_kind, w: passq_q_w, u_neg: passq_q_u_neg,
-                    u_one: passq_q_u_one, u_two: passq_q_u_two, y: passq_q_y, z: passq_q_z,
-                    last: passq_q_last, first: passq_q_first};
+  assign q_pass.lens  = passq_q_lens;
+  assign q_pass.kind  = passq_q_kind;
+  assign q_pass.w     = passq_q_w;
+  assign q_pass.u_neg = passq_q_u_neg;
+  assign q_pass.u_one = passq_q_u_one;
+  assign q_pass.u_two = passq_q_u_two;
+  assign q_pass.y     = passq_q_y;
+  assign q_pass.z     = passq_q_z;
+  assign q_pass.last  = passq_q_last;
+  assign q_pass.first = passq_q_first;
 
   // ---------------------------------------------------------------------------
   // P1, P2: c[N-1] * u + c[N-2]
