@@ -115,7 +115,8 @@ foreach inst $banks {
 # Seam table
 # ----------------------------------------------------------------------------
 # The table stands upright in the south half, east of the middle, above the
-# pass-through band, with its pins facing west to the seam logic.
+# pass-through band. It is mirrored so that its pins face east, where the
+# seam and pass-queue logic settle between rotation and the output.
 set seam [find_macros fakeram7_256x32]
 if {[llength $seam] != 1 || ![string match *u_seam_ram* [$seam getName]]} {
   error "floorplan.tcl: expected one fakeram7_256x32 as u_seam/u_seam_ram, found [lmap i $seam {$i getName}]"
@@ -124,7 +125,7 @@ set pass_y0  [expr {round(0.09 * $die_h)}]
 set pass_y1  [expr {$pass_y0 + 28.0}]
 set seam_x   [expr {$core_x0 + [snap_up [expr {0.5 * $die_w - $core_x0 + 6.0}] $site_width]}]
 set seam_y   [track_row [expr {$pass_y1 + 4.0}] $row_height $core_y0]
-place_fixed_macro $seam $seam_x $seam_y R0
+place_fixed_macro $seam $seam_x $seam_y MY
 
 # ----------------------------------------------------------------------------
 # Macro keep-outs
@@ -165,7 +166,7 @@ set_io_pin_constraint -region top:$axi_x0-$axi_x1 -group -order -pin_names [port
 set_io_pin_constraint -region bottom:[expr {$mid_x - 2.0}]-[expr {$mid_x + 2.0}] -pin_names [port_names clk rst_n]
 set_io_pin_constraint -region bottom:[expr {0.12 * $die_w}]-[expr {$mid_x - 4.0}] -group -order \
   -pin_names [port_names desc_*]
-set_io_pin_constraint -region bottom:[expr {$mid_x + 4.0}]-[expr {0.75 * $die_w}] -group -order \
+set_io_pin_constraint -region bottom:[expr {$mid_x + 4.0}]-[expr {0.9 * $die_w}] -group -order \
   -pin_names [port_names pix_*]
 
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
