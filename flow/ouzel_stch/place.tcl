@@ -55,6 +55,11 @@ estimate_parasitics -placement
 buffer_unbuffered_inputs [lindex $buffer_cell 0] {clk apb_clk}
 global_connect
 step_done scan_stitch
+
+# A legal placement here lets the CI gate check every cell on the rails.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
 save_stage 3_1_global
 if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "global"} {
   exit
@@ -69,7 +74,6 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 step_done repair_design
