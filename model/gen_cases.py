@@ -115,14 +115,14 @@ def check_latency(case):
 
 # seamonly
 def case_seamonly():
-    """Rows 0 and 1 cross the +y seam and rows 2 to 5 the -y seam. Rows 4
-    and 5 repeat row 3, so their tiles are resident when the latency run
-    measures them."""
-    writes = workload.registers(1, 6, workload.phase_of_degrees(87),
+    """Rows 0 and 1 cross the +y seam and rows 2 to 7 the -y seam. Rows 4
+    to 7 repeat row 3, so the prefetches that row 3 starts have ended and
+    the tiles are resident when the latency run measures rows 6 and 7."""
+    writes = workload.registers(1, 8, workload.phase_of_degrees(87),
                                 workload.phase_of_degrees(0.4))
-    lats = [20, -15, 15, -20, -20, -20]
+    lats = [20, -15, 15, -20, -20, -20, -20, -20]
     words = [workload.descriptor(math.radians(lats[r]), turn(180 if r > 1 else 0), r)
-             for r in range(6)]
+             for r in range(8)]
     return writes, workload.seam_table(), words
 
 
