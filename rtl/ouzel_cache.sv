@@ -135,11 +135,13 @@ module ouzel_cache #(
 
   // table word {valid, pending, first, tag} by row and column
   logic [7:0][3:0][15:0] entry_word;
+  logic [31:0][15:0]     entry_flat;
   logic [1:0][3:0][15:0] raw_row_word;
 
   always_comb begin
     for (int s = 0; s < 32; s++)
-      entry_word[s / 4][s % 4] = {entry_valid[s], entry_pending[s], entry_first[s], entry_tag[s]};
+      entry_flat[s] = {entry_valid[s], entry_pending[s], entry_first[s], entry_tag[s]};
+    entry_word = entry_flat;
     raw_row_word[0] = entry_word[t_index[4:2]];
     raw_row_word[1] = entry_word[t_index[4:2] + 3'd1];
   end
@@ -149,7 +151,9 @@ module ouzel_cache #(
     for (int r = 0; r < 4; r++) begin
       logic [15:0] word;
       logic [12:0] tag;
-      word = raw_row_word[r / 2][(r % 2 == 1) ? t_index[1:0] + 2'd1 : t_index[1:0]];
+      logic [3:0][15:0] row_words;
+      row_words = raw_row_word[r / 2];
+      word = row_words[(r % 2 == 1) ? t_index[1:0] + 2'd1 : t_index[1:0]];
       tag  = {(r % 2 == 1) ? tx_next[8:2] : tx0[8:2], (r / 2 == 1) ? ty_next[8:3] : ty0[8:3]};
       raw_hit[r]   = word[15] & (word[12:0] == tag);
       raw_pend[r]  = word[14];
@@ -305,8 +309,11 @@ module ouzel_cache #(
   logic             keep;
 
   always_comb begin
-    for (int b = 0; b < 4; b++)
-      bank_pixel[b] = cache_t_half[b] ? bank_rdata[b][61:32] : bank_rdata[b][29:0];
+    for (int b = 0; b < 4; b++) begin
+      logic [63:0] bank_word;
+      bank_word     = bank_rdata[b];
+      bank_pixel[b] = cache_t_half[b] ? bank_word[61:32] : bank_word[29:0];
+    end
   end
 
   assign keep = cache_t_valid & ~cache_t_miss;
@@ -559,13 +566,15 @@ module ouzel_cache #(
     logic t_here;
     t_here = t_valid & (t_lens == LENS);
     for (int c = 0; c < 2; c++) begin
+      logic [8:0] pf_tx;
       logic [1:0] col;
       logic [5:0] word;
       logic       present;
       logic       conflict;
-      col      = cache_d_pf_tx[c][1:0];
+      pf_tx    = cache_d_pf_tx[c];
+      col      = pf_tx[1:0];
       word     = pf_row_word[col];
-      present  = word[4] | (word[5] & (word[3:0] == {cache_d_pf_tx[c][3:2], cache_d_pf_ty[4:3]}));
+      present  = word[4] | (word[5] & (word[3:0] == {pf_tx[3:2], cache_d_pf_ty[4:3]}));
       conflict = t_here & ((pf_row == lane_row[0]) | (pf_row == lane_row[1]))
                         & ((col == lane_col[0]) | (col == lane_col[1]));
       pf_alloc[c] = cache_d_pf_valid[c] & ~present & ~conflict & ~demand_cycle;
@@ -606,13 +615,18 @@ module ouzel_cache #(
       logic wait_set;
       logic first_clear;
       logic taken;
+      logic [7:0] row_hot;
+      logic [3:0] col_hot;
+      logic [8:0] pf_tx;
 
       complete       = fill_we & fill_last & (fill_addr[7:3] == 5'(s));
       demand_alloc   = 1'b0;
       promote        = 1'b0;
       wait_set       = 1'b0;
       for (int l = 0; l < 4; l++) begin
-        if (d_row_hot[l / 2][s / 4] & d_col_hot[l % 2][s % 4]) begin
+        row_hot = d_row_hot[l / 2];
+        col_hot = d_col_hot[l % 2];
+        if (row_hot[s / 4] & col_hot[s % 4]) begin
           demand_alloc = demand_alloc | lane_alloc[l];
           promote      = promote | lane_promote[l];
           wait_set     = wait_set | lane_wait[l];
@@ -620,7 +634,8 @@ module ouzel_cache #(
       end
       prefetch_alloc = 1'b0;
       for (int c = 0; c < 2; c++) begin
-        if (pf_alloc[c] & (cache_d_pf_row_b == 3'(s / 4)) & (cache_d_pf_tx[c][1:0] == 2'(s % 4)))
+        pf_tx = cache_d_pf_tx[c];
+        if (pf_alloc[c] & (cache_d_pf_row_b == 3'(s / 4)) & (pf_tx[1:0] == 2'(s % 4)))
           prefetch_alloc = 1'b1;
       end
       first_clear = chosen & (d_lane_set[chosen_lane] == 5'(s));
@@ -667,13 +682,21 @@ module ouzel_cache #(
     logic tag_clk;
 
     always_comb begin
+      logic [7:0] row_word;
+      logic [3:0] col_word;
+      logic [8:0] tx_word;
       demand_hit = 1'b0;
-      for (int l = 0; l < 4; l++)
-        demand_hit = demand_hit | (lane_alloc[l] & d_row_hot[l / 2][s / 4] & d_col_hot[l % 2][s % 4]);
+      for (int l = 0; l < 4; l++) begin
+        row_word   = d_row_hot[l / 2];
+        col_word   = d_col_hot[l % 2];
+        demand_hit = demand_hit | (lane_alloc[l] & row_word[s / 4] & col_word[s % 4]);
+      end
       prefetch_hit = 1'b0;
-      for (int c = 0; c < 2; c++)
+      for (int c = 0; c < 2; c++) begin
+        tx_word      = cache_d_pf_tx[c];
         prefetch_hit = prefetch_hit | (pf_alloc[c] & (cache_d_pf_row_b == 3'(s / 4))
-                                                   & (cache_d_pf_tx[c][1:0] == 2'(s % 4)));
+                                                   & (tx_word[1:0] == 2'(s % 4)));
+      end
     end
 
     ouzel_clock_gate u_gate_tag (
