@@ -65,6 +65,11 @@
   "bench": {
     "top": "ouzel_stch_tb",
     "files": [
+      "tb/ouzel_tb_axi_mem.sv",
+      "tb/ouzel_tb_pix_sink.sv",
+      "tb/ouzel_tb_desc_source.sv",
+      "tb/ouzel_tb_apb_master.sv",
+      "tb/ouzel_tb_pt_check.sv",
       "tb/ouzel_stch_tb.sv"
     ],
     "inc": [],
@@ -73,7 +78,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload +case=workload",
+      "+test=latency +case=latency",
+      "+test=passthru +case=small +seed=3",
+      "+test=backpressure +case=backpressure +seed=5",
+      "+test=conflict +case=conflict +seed=7",
+      "+test=seam +case=seamonly",
+      "+test=quadrants +case=quadrants +seed=11",
+      "+test=apb +seed=13",
+      "+test=errors +case=small +seed=17",
+      "+test=resets +case=small +seed=19",
+      "+test=resets_start +case=small +seed=23",
+      "+test=resets_access +case=small +seed=29"
     ]
   },
   "spec": "doc/interface.rst",
