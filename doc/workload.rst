@@ -12,7 +12,7 @@ that changes from row to row. The throughput of the interface
 specification (Ouzel-STCH interface, section 9.1) is stated on this frame,
 and the testbench measures it on a sample of it. The frame, the lenses,
 the descriptors and the seam table are produced by ``model/workload.py``
-with ``POLY_TERMS`` = 5, and every figure in this chapter is printed by::
+with ``POLY_TERMS`` = 4, and every figure in this chapter is printed by::
 
     python3 model/workload.py            # about 1 minute on two processes
     python3 model/workload.py --sample   # the sample only, about 2 s
@@ -62,19 +62,19 @@ the same coefficients, which are listed below.
 =====  ========  ============  ============
 Term   Value     Register      Real value
 =====  ========  ============  ============
-c[0]   222431    0x364DF       868.87194
-c[1]   71557     0x11785       279.51940
-c[2]   44434     0x0AD92       173.56909
-c[3]   -18067    0xFB96D       -70.57584
-c[4]   28940     0x0710C       113.04581
+c[0]   221829    0x36285       866.52039
+c[1]   82547     0x14273       322.45057
+c[2]   -575      0xFFDC1       -2.24468
+c[3]   45600     0x0B220       178.12495
 =====  ========  ============  ============
 
 The fit error is measured with the integer Horner evaluation of the
 interface at 4097 values of ``u`` from 0 to 1.1. The largest error of
-``P`` is 0.576 pixels, and the largest error of the image radius (the error
-of ``P`` times ``sin theta``) is 0.573 pixels. With ``--terms 4`` the same
-script gives 2.935 pixels of radius error, and with ``--terms 6`` it gives
-0.118 pixels.
+``P`` is 2.935 pixels, and the largest error of the image radius (the error
+of ``P`` times ``sin theta``) is 2.921 pixels. With ``--terms 5`` the same
+script gives 0.573 pixels of radius error, and with ``--terms 6`` it gives
+0.118 pixels. Four terms is the size that the first synthesis chose (run
+record synth_poly_terms), so the lens is matched to about 3 pixels.
 
 1.4 Registers
 -------------
@@ -162,18 +162,18 @@ Figure                             Whole frame          Bench sample
 =================================  ===================  ===================
 pixels                             16,588,800           28,800
 seam share s                       0.1176               0.1091
-tiles per pixel f                  0.01264, 0.01265     0.01257, 0.01250
-tile fills per pixel               0.01745, 0.01747     0.01767, 0.01757
-demand misses per pixel            0.00096, 0.00098     0.00146, 0.00049
-largest strip travel (px)          2160, 2205           284, 242
+tiles per pixel f                  0.01263, 0.01263     0.01247, 0.01247
+tile fills per pixel               0.01743, 0.01744     0.01753, 0.01753
+demand misses per pixel            0.00096, 0.00097     0.00142, 0.00045
+largest strip travel (px)          2162, 2208           284, 242
 largest travel in 300 rows (px)    431, 432             284, 242
-miss hold per pixel m              0.229                0.229
+miss hold per pixel m              0.228                0.221
 =================================  ===================  ===================
 
 A strip at about 45 degrees from a lens axis travels about 1,400 pixels
 sideways over the full height (1384 and 1418 pixels in lens 0 for frame
 strips 124 and 220, 1421 and 1393 in lens 1 for frame strips 40 and 304).
-The strips that travel furthest (up to 2205 pixels) run along the seam,
+The strips that travel furthest (up to 2208 pixels) run along the seam,
 where the footprint crosses the top and bottom of the image circle.
 
 4.3 Expected rate
@@ -186,15 +186,18 @@ estimates are listed below.
 ===============================  ============  ============
 Tile count used for f            Whole frame   Bench sample
 ===============================  ============  ============
-distinct tiles per strip         0.646         0.650
-fills of the zero-latency cache  0.615         0.617
+distinct tiles per strip         0.646         0.654
+fills of the zero-latency cache  0.616         0.621
 ===============================  ============  ============
 
 These are estimates, not measurements. They assume that every prefetch
 returns before its tile is needed and that demand misses do not overlap,
 and they leave out the output FIFO and the descriptor supply. The
 testbench measures the rate of the sample with a fill latency of 100
-cycles.
+cycles. Its workload run gave 605 pixels per thousand cycles
+(``signoff run signoff/ouzel_stch.toml --only lock,design,bench`` at
+commit d952076), against the estimate of
+0.62 from tile fills.
 
 5. Bench sample
 ===============
