@@ -102,7 +102,7 @@ early: $(EARLY_DB)
 	$(SIGNOFF) --early $(EARLY_DB)
 
 ci:
-	$(SIGNOFF) --only lock,design,bench
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 	$(MAKE) ci-place
 	$(MAKE) early EARLY_DB=$(BUILD)/3_1_global.odb
 
