@@ -28,9 +28,7 @@ foreach file $rtl_files {
   }
 }
 
-# Helper modules that design.json does not list are found by their file
-# names, one module to a file.
-read_slang --top $design {*}$rtl_files -y rtl --libext .sv
+read_slang --top $design {*}$rtl_files
 hierarchy -check -top $design
 
 # ----------------------------------------------------------------------------
