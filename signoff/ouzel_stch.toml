@@ -42,3 +42,30 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Port budgets the specification leaves to the implementation
+# ----------------------------------------------------------------------------
+# Scan ports in functional mode carry a quiet chain end, and shift mode runs
+# at 100 MHz, so the functional budgets of the adjacent router bound both.
+
+[[timing.port]]
+name      = ["clk", "apb_clk", "rst_n", "apb_rst_n"]
+modes     = ["func", "shift"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
