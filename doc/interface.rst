@@ -380,7 +380,8 @@ thousand cycles.
 An access that is refused completes with ``apb_pslverr`` high and has no
 effect. Reads that are refused return 0. These accesses are refused:
 
-* any address not in the map, and a write to a register that is read-only;
+* any address not in the map, an address with ``apb_paddr[1:0]`` other than
+  0, and a write to a register that is read-only;
 * a write to a configuration register, to CONTROL or to the seam table
   while BUSY is set;
 * a read or write of the seam table while BUSY is set;
@@ -434,7 +435,8 @@ reset through a synchronizer and sets CORE_RESET. While CORE_RESET is set
 it drops any pending start request and ends every access marked core at
 once with ``apb_pslverr``. The APB configuration registers keep their
 values, and BUSY falls, so a new START can follow once CORE_RESET has
-cleared. No start request survives a core reset.
+cleared. No start request survives a core reset. The seam table keeps its
+contents, except a table write in flight, which may be lost.
 
 8.2 Reset of the APB domain
 ---------------------------

@@ -65,3 +65,13 @@ because no run has reached detailed routing.
      - not run
      - 61,284 cells, 8,600 um2, 57.1 %
      - place_first.rst
+   * - bench-1
+     - d952076
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 605 pixels per 1,000 cycles
+     - bench_first.rst
