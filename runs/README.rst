@@ -75,3 +75,13 @@ because no run has reached detailed routing.
      - -
      - 605 pixels per 1,000 cycles
      - bench_first.rst
+   * - place-3
+     - RTL ef04581, flow 4907330
+     - placement
+     - +0.6
+     - 0
+     - +11.7
+     - 0
+     - not run
+     - 61,813 cells, 8,643 um2, 57.3 %
+     - place_first.rst

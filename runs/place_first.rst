@@ -9,7 +9,7 @@ First placements at 889 ps
 1. Runs
 =======
 
-Two placements of the full design were made with ``make place`` at the
+Three placements of the full design were made with ``make place`` at the
 real clock of 889 ps, with scan flip-flops swapped in, 23 to 91 clock
 gates, 5 % derate and 27 ps setup uncertainty, and ideal clocks. The
 figures of both are compared below.
@@ -111,7 +111,37 @@ The fix is in the RTL: register copies for the FIFO read pointers, the
 fill's set select and the T-stage coordinates, and a registered reset
 tree below each synchronizer. It is open for the next RTL round.
 
-4. Not checked
+4. place-3
+==========
+
+place-3 placed the RTL of commit ef04581 (the cache rewritten for Icarus,
+same logic) with the flow of commit 4907330, which keeps register names
+through synthesis and lifts the ``scan_en`` case analysis only while
+repair_design buffers it. Its figures are compared with place-2 below.
+
+==========================  ==================  ==================
+Figure                      place-2             place-3
+==========================  ==================  ==================
+setup WNS at SS             +4.3 ps             +0.6 ps
+hold WNS (ideal clocks)     +9.9 ps             +11.7 ps
+placed cells                61,284              61,813
+standard-cell area          8,600 um2           8,643 um2
+utilization of the core     57.1 %              57.3 %
+SLVT share                  13.0 %              9.2 %
+registers over 48 sinks     141                 138
+placement run time          811 s               709 s
+==========================  ==================  ==================
+
+The worst path now runs from ``u_project.x2_sy[9]_reg`` to
+``u_cache0.cache_t_miss_reg`` (cache T at 94.2 %). With the register names
+kept, issue I1 shows its own worst path (``u_desc.desc_write_pointer[0]``
+to ``u_issue.issue_i1_valid``) at 455 ps, 51.2 % of the period. I1 adds the
+phase step, so it counts as an arithmetic stage and misses the 55 % floor.
+Merging I1's work with a neighbour is open for the next RTL round. Every
+other arithmetic stage lies between 76.7 % (P3) and 94.2 %. The layout
+picture runs/place.png is from this run.
+
+5. Not checked
 ==============
 
 No clock tree, routing, hold repair or sign-off timing was run on these
