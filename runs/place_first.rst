@@ -31,8 +31,8 @@ placement run time          1,492 s            811 s
 2. place-1
 ==========
 
-place-1 placed the first integration of the top. It met the milestone's
-bound of -45 ps, but the figure does not stand for the design. The top
+place-1 placed the first integration of the top. It was within the -45 ps
+bound set for the trial netlist, but the figure does not stand for the design. The top
 left the T-stage index copies of both caches unconnected, so every lookup
 missed and the synthesized cache logic was not the function's. The worst
 path ran from the replay count of the hold unit through the T input
