@@ -12,6 +12,7 @@ BLOCK    := flow/$(DESIGN)
 LOGS     := $(BUILD)/logs
 REPORTS  := $(BUILD)/reports
 OPENROAD := openroad -no_init -exit
+export BUILD_DIR := $(BUILD)
 SIGNOFF  := signoff run signoff/$(DESIGN).toml
 
 # save_image renders without a display

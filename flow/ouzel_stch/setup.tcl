@@ -3,11 +3,18 @@
 # ============================================================================
 
 set design      ouzel_stch
+# BUILD_DIR moves a whole run to a folder of its own
 set build_dir   build/ouzel_stch
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
 set report_dir  $build_dir/reports
 set block_dir   flow/ouzel_stch
 set kit_dir     $::env(FLOW_HOME)/platforms/asap7
 set threads     8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}
 
 # ----------------------------------------------------------------------------
 # Kit files
