@@ -2,7 +2,7 @@
 # ouzel_stch.toml   Sign-off configuration of the stitcher macro
 # ============================================================================
 
-include  = "signoff/ouzel_stch.limits.toml"
+include  = ["signoff/ouzel_stch.limits.toml", "signoff/ouzel_stch.power.toml"]
 design   = "design.json"
 patience = 4
 
@@ -42,6 +42,55 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+# clk and apb_clk are asynchronous. Control crosses by toggles through
+# two-flop synchronizers, and every data word is held stable from its toggle
+# until the other side has answered (interface, section 7).
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync.u_reset_sync_s1", "u_rst_sync.u_reset_sync_s2"]
+reason = "core reset, asserted at once and released on clk by two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_apb_rst_sync.u_reset_sync_s1", "u_apb_rst_sync.u_reset_sync_s2"]
+reason = "APB reset, asserted at once and released on apb_clk by two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_sync.u_reset_sync_s2"]
+reason = "the core's synchronized reset, synchronized again into apb_clk for STATUS.CORE_RESET"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_apb.apb_req_reg"]
+reason = "request toggle from the APB side, two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_core.core_ack_reg", "u_regs.u_core.core_busy_reg"]
+reason = "acknowledge toggle and frame busy level from the core, two flops on apb_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_apb.apb_req_kind*", "u_regs.u_apb.apb_req_index*", "u_regs.u_apb.apb_req_wdata*"]
+reason = "request fields, held from the request toggle until its acknowledge; the core samples them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_apb.reg_*"]
+reason = "configuration, written only while BUSY is clear; the core copies it on the synchronized START request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_core.core_rdata*", "u_regs.u_core.core_error*"]
+reason = "response word, held from the acknowledge toggle until the next request; the APB side samples it on the synchronized toggle"
 
 # ----------------------------------------------------------------------------
 # Port budgets the specification leaves to the implementation

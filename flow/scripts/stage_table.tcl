@@ -41,7 +41,17 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built 1
 }
 read_constraints func
-estimate_parasitics -placement
+
+# A routed database is timed with its extracted parasitics.
+if {[info exists ::env(SPEF)]} {
+  if {![file exists $::env(SPEF)]} {
+    puts "FAIL  stage table: $::env(SPEF) is missing"
+    exit 1
+  }
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Registers by stage
