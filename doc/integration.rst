@@ -32,7 +32,9 @@ The block's supply pins are its M7 straps of VDD and VSS. The top's M8 and
 M9 mesh runs over the block and must join every M7 strap at each crossing
 with its M8 straps. The drop figures of the block are computed with feed
 points at those crossings and with the top's M8 pitch stated in the
-sign-off configuration. The limit of 3 % on each rail is shared between the
+sign-off configuration: one VDD and one VSS strap every 21.6 um, VDD 5.4 um
+above the south edge and VSS 10.8 um above VDD. The feed points are generated
+from the floorplan by flow/scripts/power_sources.tcl. The limit of 3 % on each rail is shared between the
 block and the top, so the top must keep its own drop at the block's M7
 crossings within 3 % less the block's measured drop.
 
