@@ -79,13 +79,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=latency +case=latency",
+      "+test=latency,holds +case=latency",
       "+test=passthru +case=small +seed=3",
       "+test=backpressure +case=backpressure +seed=5",
-      "+test=conflict +case=conflict +seed=7",
+      "+test=conflict,poles +case=conflict +seed=7",
       "+test=seam +case=seamonly",
-      "+test=quadrants +case=quadrants +seed=11",
-      "+test=apb +seed=13",
+      "+test=quadrants,frames,corners +case=quadrants +seed=11",
+      "+test=apb,apb_frame +seed=13",
       "+test=errors +case=small +seed=17",
       "+test=resets +case=small +seed=19",
       "+test=resets_start +case=small +seed=23",

@@ -164,3 +164,56 @@ the specification.
      - Every SRAM read is captured in the cycle after it, whatever the
        hold (specification 2.3).
      - Bench runs seam and backpressure.
+
+3. Cases from a second reading of the plan
+==========================================
+
+A second reading of the plan against the requirements raised the four
+cases below. Each now has a directed test in the testbench, and each test
+passes on the design as it stands, so the design was left unchanged. The
+tests are named as ``test=NAME`` with the bench run that carries them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Case
+     - Rule that holds
+     - Cover
+   * - P1
+     - A frame reuses tiles that the previous frame left valid, because
+       tags hold tile coordinates only, and blends old pixels into the new
+       image.
+     - A start comes only after the frame end, which waits until no read
+       is queued or outstanding, and ``frame_start`` empties every set of
+       both caches (tile cache chapter, section 6; interface 7.3).
+     - ``test=frames`` in run quadrants: six frames back to back, two
+       images at two pairs of bases, same geometry, each bit-exact.
+   * - P2
+     - The bank data of the pass in T is captured in a held cycle over the
+       window of the older pass in B1, or the seam word over W2.
+     - The stages from T on run in the first held cycle, so D and W2
+       capture every read in the cycle after it, whatever the hold (tile
+       cache chapter, section 5.4; S5 above).
+     - ``test=holds`` in run latency: seam geometry in which most
+       neighbouring pixels change bin, fill latency and output
+       back-pressure stepped through every phase, bit-exact.
+   * - P3
+     - Two replayed passes whose tiles share sets evict each other for
+       ever, and the block hangs.
+     - The pass behind a missing pass is caught with it and its lookup has
+       no effect, so only the oldest pass allocates until it hits (tile
+       cache chapter, section 5.3); the pipeline model proves that every
+       pass leaves.
+     - ``test=poles`` in run conflict: consecutive pixels on the two poles
+       of one lens, tiles in clashing sets, five fill latencies, each frame
+       ending within its time-out.
+   * - P4
+     - An APB read of the seam table during a frame meets the W1 read on
+       the single SRAM port.
+     - Every seam-table access is refused with ``apb_pslverr`` while BUSY
+       (interface 7.2; S3 above).
+     - ``test=apb_frame`` in run apb: hundreds of refused accesses in
+       running frames, each frame bit-exact, reads between frames
+       returning what was written.

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import contextlib
 import math
 import os
 import sys
@@ -227,6 +228,403 @@ def check_backpressure(case):
     require(sum(c.misses for c in lookups(case)) >= 48, "backpressure has few misses")
 
 
+
+# -----------------------------------------------------------------------------
+# Helpers for the directed cases
+# -----------------------------------------------------------------------------
+
+def image_of(image_set):
+    """Test image of a numbered set. Set 1 uses the formula of lenses 2 and 3,
+    so every pixel differs from set 0."""
+    return lambda lens, x, y: stitch.test_image(lens + 2 * image_set, x, y)
+
+
+def set_of(tile):
+    return (tile[1] & 7) << 2 | tile[0] & 3
+
+
+def constant_descriptor(v, row):
+    """Descriptor whose direction is v in every column."""
+    return stitch.pack_descriptor((0, 0, 0), (0, 0, 0), [workload.q15(c) for c in v], row)
+
+
+def folded_descriptor(start, swing, phase, row):
+    """Direction start + swing * sin(L - phase) as A cos L + B sin L + C."""
+    a = [workload.q15(-s * math.sin(phase)) for s in swing]
+    b = [workload.q15(s * math.cos(phase)) for s in swing]
+    c = [workload.q15(s) for s in start]
+    return stitch.pack_descriptor(a, b, c, row)
+
+
+def lens0_direction(sx, sy):
+    """Direction that lens 0 shows at source pixel (sx, sy), from the
+    equidistant lens the coefficients were fitted to."""
+    dx = sx - workload.CENTRE / 32
+    dy = sy - workload.CENTRE / 32
+    radius = math.hypot(dx, dy)
+    theta = radius / workload.FOCAL
+    return (math.cos(theta), math.sin(theta) * dx / radius, -math.sin(theta) * dy / radius)
+
+
+def aim_lens0(cfg, target):
+    """Direction whose lens-0 pass lands on target (source pixels), refined
+    against the model."""
+    aim = list(target)
+    for _ in range(6):
+        v = [workload.q15(c) for c in lens0_direction(*aim)]
+        sx, sy = stitch.project(cfg, v, 0)
+        aim = [aim[0] + target[0] - sx / 32, aim[1] + target[1] - sy / 32]
+    return lens0_direction(*aim)
+
+
+def pixel_windows(case):
+    """(strip, row, column, lens, tiles) of every pass of a case."""
+    writes, _, _ = case
+    cfg = stitch.decode_config(writes, workload.TERMS)
+    for strip, row, j, _, _, lens_passes in traces(case):
+        for lens, sx, sy in lens_passes:
+            yield strip, row, j, lens, workload.window_tiles(cfg, sx, sy)
+
+
+@contextlib.contextmanager
+def patched(name, replacement):
+    """Model with one function replaced, to show that a case tells a
+    mutated design from the real one."""
+    original = getattr(stitch, name)
+    setattr(stitch, name, replacement)
+    try:
+        yield original
+    finally:
+        setattr(stitch, name, original)
+
+
+def beats_of(case, img=stitch.test_image):
+    writes, seam, words = case
+    return stitch.run_frame(writes, seam, words, img, workload.TERMS)[0]
+
+
+def differing_beats(case, name, replacement):
+    plain = beats_of(case)
+    with patched(name, replacement):
+        mutated = beats_of(case)
+    return sum(a != b for a, b in zip(plain, mutated))
+
+
+def all_lens0_seam():
+    """Every pixel a single pass through lens 0, whatever its direction."""
+    return [stitch.seam_word(-32768, 0xFFFF)] * 256
+
+
+def registers_with(strips, rows, origin, step, tiles=(workload.TILES, workload.TILES),
+                   base=workload.BASE, coef=None):
+    coef = coef or workload.fit_coefficients()[0]
+    return stitch.register_writes(strips, rows, origin, step, tiles[0], tiles[1], base,
+                                  (workload.CENTRE, workload.CENTRE),
+                                  (workload.CENTRE, workload.CENTRE), (coef, coef))
+
+
+# refill, refill_next
+REFILL_BASE = (0x0140000000, 0x01C0000100)
+REFILL_ROWS = 8
+
+
+def case_refill(base=workload.BASE):
+    """Upright camera, two strips across the +y seam in the last rows above
+    the bottom pole, with a narrow seam band."""
+    writes = registers_with(2, REFILL_ROWS, workload.phase_of_degrees(74),
+                            workload.phase_of_degrees(1.0), base=base)
+    words = [workload.descriptor(math.radians(-84.0 - 0.7 * r), turn(0), r)
+             for _ in range(2) for r in range(REFILL_ROWS)]
+    return writes, workload.seam_table(recip=8000, trim=0.0), words
+
+
+def case_refill_next():
+    return case_refill(REFILL_BASE)
+
+
+def stale_hits(case):
+    """Lookups of the second of two frames that hit a tile the first frame
+    left, per lens, when the caches keep their tiles across the start."""
+    writes, _, _ = case
+    cfg = stitch.decode_config(writes, workload.TERMS)
+    caches = [workload.TileCache(cfg), workload.TileCache(cfg)]
+    left = [None, None]
+    hits = [0, 0]
+    for frame in range(2):
+        if frame == 1:
+            left = [set(t for t in c.tags if t is not None) for c in caches]
+        for *_, lens_passes in traces(case):
+            for lens, sx, sy in lens_passes:
+                for tile in sorted(workload.window_tiles(cfg, sx, sy)):
+                    if frame == 1 and tile in left[lens] and caches[lens].tags[set_of(tile)] == tile:
+                        hits[lens] += 1
+                    caches[lens].lookup(tile)
+    return hits
+
+
+def check_refill(case):
+    found = kinds(case)
+    counts = {kind: found.count(kind) for kind in (0, 1, 2)}
+    require(all(counts.values()), "refill needs lens 0, lens 1 and seam pixels, got %s" % counts)
+    hits = stale_hits(case)
+    require(hits[1] >= 50 and hits[0] >= 50,
+            "refill: only %s lookups of the next frame meet tiles left by the last" % hits)
+    pole = [t for *_, lens, tiles in pixel_windows(case) if lens == 1 for t in tiles]
+    require(max(ty for _, ty in pole) >= 341, "refill does not reach the bottom-pole tiles of lens 1")
+
+
+# seambins
+SEAMBIN_STRIPS = 4
+SEAMBIN_ROWS = 3
+
+
+def seambin_table():
+    """Offsets and band widths that differ from bin to bin."""
+    table = []
+    for index in range(256):
+        offset = workload.q15(0.008 * math.sin(1.7 * index + 0.3))
+        recip = 1500 + (index * 2654435761 >> 7) % 4000
+        table.append(stitch.seam_word(offset, recip))
+    return table
+
+
+def case_seambins():
+    """Each row runs along the seam circle v.x = x_r, four degrees a
+    column, so v.y and v.z turn and neighbouring pixels fall in different
+    seam bins."""
+    writes = workload.registers(SEAMBIN_STRIPS, SEAMBIN_ROWS, workload.phase_of_degrees(30.0),
+                                workload.phase_of_degrees(4.0))
+    words = []
+    for strip in range(SEAMBIN_STRIPS):
+        for row in range(SEAMBIN_ROWS):
+            x_r = (-0.04, 0.003, 0.04)[row]
+            c = math.sqrt(1 - x_r * x_r)
+            a = [0, c, 0]
+            b = [0, 0, c]
+            words.append(stitch.pack_descriptor([workload.q15(e) for e in a],
+                                                [workload.q15(e) for e in b],
+                                                [workload.q15(x_r), 0, 0], row))
+    return writes, seambin_table(), words
+
+
+def check_seambins(case):
+    _, seam, _ = case
+    rows = {}
+    for strip, row, j, v, w, lens_passes in traces(case):
+        rows.setdefault((strip, row), []).append((stitch.seam_bin(v), len(lens_passes)))
+    changes = sum(a[0] != b[0] for pixels in rows.values() for a, b in zip(pixels, pixels[1:]))
+    neighbours = sum(len(pixels) - 1 for pixels in rows.values())
+    require(changes * 10 >= neighbours * 8,
+            "seambins: %d of %d neighbours change bin" % (changes, neighbours))
+    found = kinds(case)
+    require(found.count(2) * 2 >= len(found) and found.count(0) and found.count(1),
+            "seambins pass mix %s" % {k: found.count(k) for k in (0, 1, 2)})
+
+
+# poles
+POLES_STRIPS = 20
+POLES_STEP_DEG = 1.0
+POLE_TOP = (1439.5, 67.5)
+POLE_BOTTOM = ((1432.23, 2819.5), (1439.23, 2819.5))
+
+
+def case_poles():
+    """Each strip has a row at the top of the lens-0 image on tiles
+    (179, 8) and (180, 8), then a row at the bottom whose columns 0 to 14
+    lie in tile (179, 352) and whose column 15 also needs (180, 352). The
+    last pixel of a strip and the first of the next thus need tiles of the
+    same two sets."""
+    cfg = stitch.decode_config(registers_with(1, 2, 0, 0), workload.TERMS)
+    step = math.radians(POLES_STEP_DEG)
+    top = aim_lens0(cfg, POLE_TOP)
+    first = aim_lens0(cfg, POLE_BOTTOM[0])
+    last = aim_lens0(cfg, POLE_BOTTOM[1])
+    swing = [(b - a) / math.sin(15 * step) for a, b in zip(first, last)]
+    writes = registers_with(POLES_STRIPS, 2, 0, workload.phase_of_degrees(POLES_STEP_DEG))
+    words = []
+    for strip in range(POLES_STRIPS):
+        words.append(constant_descriptor(top, 0))
+        words.append(folded_descriptor(first, swing, 16 * strip * step, 1))
+    return writes, all_lens0_seam(), words
+
+
+def check_poles(case):
+    a, b, c, d = (179, 352), (180, 352), (179, 8), (180, 8)
+    require(set_of(a) == set_of(c) and set_of(b) == set_of(d), "poles: tiles out of their sets")
+    for strip, row, j, lens, tiles in pixel_windows(case):
+        if row == 0:
+            want = {c, d}
+        else:
+            want = {a, b} if j == 15 else {a}
+        require(lens == 0 and tiles == want,
+                "poles strip %d row %d column %d: lens %d tiles %s, expected %s"
+                % (strip, row, j, lens, sorted(tiles), sorted(want)))
+    require(POLES_STRIPS > 16, "poles needs more than 16 strips")
+
+
+# horner
+HORNER_COEF = [-400000, 400000, 200000, 0]
+
+
+def horner_no_high(cfg, v, lens):
+    """Projection with the positive saturation of the second Horner step
+    (stage P4) left out, as a wrap to 20 bits."""
+    if lens == 0:
+        x, y, z = v
+    else:
+        x, y, z = stitch.sat16(-v[0]), stitch.sat16(-v[1]), v[2]
+    coef = cfg["coef"][lens]
+    u = 32768 - x
+    acc = coef[-1]
+    for k in range(len(coef) - 2, -1, -1):
+        value = coef[k] + ((acc * u + 16384) >> 15)
+        if k == len(coef) - 3 and value > 524287:
+            acc = stitch.signed(value, 20)
+        else:
+            acc = stitch.sat20(value)
+    sx = stitch.clamp(cfg["cx"][lens] + ((acc * y + 131072) >> 18), 0, cfg["xmax"])
+    sy = stitch.clamp(cfg["cy"][lens] - ((acc * z + 131072) >> 18), 0, cfg["ymax"])
+    return sx, sy
+
+
+def case_horner():
+    """Coefficients that saturate the second Horner step high for pixels
+    more than 68 degrees off the lens axis, and bring the last step back
+    into range."""
+    writes = registers_with(2, 4, workload.phase_of_degrees(30), workload.phase_of_degrees(2.0),
+                            coef=HORNER_COEF)
+    words = [workload.descriptor(math.radians((50, 20, -20, -50)[r]), turn(0), r)
+             for _ in range(2) for r in range(4)]
+    return writes, workload.seam_table(), words
+
+
+def check_horner(case):
+    require(len(HORNER_COEF) == workload.TERMS, "horner is made for %d terms" % len(HORNER_COEF))
+    changed = differing_beats(case, "project", horner_no_high)
+    require(changed >= 16, "horner: only %d beats show the P4 saturation" % changed)
+
+
+# edge
+EDGE_TILES_Y = 301
+
+
+def project_wide_row_limit(cfg, v, lens):
+    """Projection whose row clamp compares with the limit with bit 8 set."""
+    if lens == 0:
+        x, y, z = v
+    else:
+        x, y, z = stitch.sat16(-v[0]), stitch.sat16(-v[1]), v[2]
+    coef = cfg["coef"][lens]
+    u = 32768 - x
+    acc = coef[-1]
+    for k in range(len(coef) - 2, -1, -1):
+        acc = stitch.sat20(coef[k] + ((acc * u + 16384) >> 15))
+    sx = stitch.clamp(cfg["cx"][lens] + ((acc * y + 131072) >> 18), 0, cfg["xmax"])
+    placed = cfg["cy"][lens] - ((acc * z + 131072) >> 18)
+    if placed < 0:
+        sy = 0
+    elif placed > cfg["ymax"] | 256:
+        sy = cfg["ymax"]
+    else:
+        sy = placed
+    return sx, sy
+
+
+def case_edge():
+    """An odd number of tile rows, so bit 8 of the last row's coordinate is
+    0, and rows whose columns step one pixel down across the bottom edge of
+    the lens-0 image."""
+    writes = registers_with(1, 4, 0, workload.phase_of_degrees(math.degrees(1 / workload.FOCAL)),
+                            tiles=(workload.TILES, EDGE_TILES_Y))
+    cfg = stitch.decode_config(writes, workload.TERMS)
+    words = []
+    for row in range(4):
+        start = aim_lens0(cfg, (1400.3 + 23.7 * row, 8 * EDGE_TILES_Y - 7.6 + 0.3 * row))
+        below = aim_lens0(cfg, (1400.3 + 23.7 * row, 8 * EDGE_TILES_Y + 10.0))
+        swing = [(b - a) / math.sin(math.radians(math.degrees(17.6 / workload.FOCAL)))
+                 for a, b in zip(start, below)]
+        words.append(folded_descriptor(start, swing, 0.0, row))
+    return writes, all_lens0_seam(), words
+
+
+def check_edge(case):
+    changed = differing_beats(case, "project", project_wide_row_limit)
+    require(changed >= 16, "edge: only %d beats lie within 8 pixels below the last row" % changed)
+
+
+# cosine
+COSINE_STRIPS = 32
+
+
+def cosine_trigger(a):
+    """The cosine table read at argument a comes out one higher when bit 0
+    of the first carry row of its interpolation tree is forced."""
+    index, frac = a >> 16, (a >> 6) & 1023
+    delta = stitch.SINE[min(index + 1, 64)] - stitch.SINE[index]
+    return frac & 3 == 3 and delta & 1 == 1 and (512 + delta * frac) % 1024 >= 1022
+
+
+def cos_argument(phase):
+    quadrant = phase >> 22 & 3
+    p = phase & 0x3FFFFF
+    return (1 << 22) - p if quadrant % 2 == 0 else p
+
+
+sin_cos_plain = stitch.sin_cos
+
+
+def sin_cos_forced(phase):
+    s, c = sin_cos_plain(phase)
+    if cosine_trigger(cos_argument(phase)):
+        c = c + 1 if (phase >> 22 & 3) in (0, 3) else c - 1
+    return s, c
+
+
+def cosine_phases():
+    """Origin and step of a frame whose columns meet the most distinct
+    trigger arguments, from the progressions through two of them."""
+    columns = 16 * COSINE_STRIPS
+    points = []
+    triggers = sorted(a for a in range(0, (1 << 16) + 1) if cosine_trigger(a << 6))
+    for quadrant in range(4):
+        for a in triggers:
+            if quadrant % 2 == 0:
+                t = quadrant * (1 << 16) + (1 << 16) - a
+            else:
+                t = quadrant * (1 << 16) + a
+            points.append(t % (1 << 18))
+    found = set(points)
+    best = (0, 0, 1)
+    for first in points:
+        for second in points:
+            step = (second - first) % (1 << 18)
+            if step == 0:
+                continue
+            hits = len(found.intersection((first + x * step) % (1 << 18) for x in range(columns)))
+            if hits > best[0]:
+                best = (hits, first, step)
+    return best[1] * 64, best[2] * 64
+
+
+def case_cosine():
+    """One row a strip, with the cosine scaled onto the source column and a
+    blue gradient of 512 a pixel there, so a cosine one step off moves the
+    column by 1/32 pixel and changes the output."""
+    origin, step = cosine_phases()
+    coef = [262144, 0, 0, 0]
+    writes = registers_with(COSINE_STRIPS, 1, origin, step, coef=coef)
+    writes = [(addr, 512 * 32) if addr in (stitch.LENS_CENTRE_Y[0], stitch.LENS_CENTRE_Y[1])
+              else (addr, data) for addr, data in writes]
+    words = [stitch.pack_descriptor((0, -32768, 0), (0, 0, 0), (32767, 0, 0), 0)
+             for _ in range(COSINE_STRIPS)]
+    return writes, workload.seam_table(), words
+
+
+def check_cosine(case):
+    changed = differing_beats(case, "sin_cos", sin_cos_forced)
+    require(changed >= 4, "cosine: only %d beats show the forced carry" % changed)
+
+
 CASES = {
     "small": (case_small, check_small),
     "workload": (workload.sample_case, check_workload),
@@ -235,7 +633,17 @@ CASES = {
     "conflict": (case_conflict, check_conflict),
     "quadrants": (case_quadrants, check_quadrants),
     "backpressure": (case_backpressure, check_backpressure),
+    "refill": (case_refill, check_refill),
+    "refill_next": (case_refill_next, check_refill),
+    "seambins": (case_seambins, check_seambins),
+    "poles": (case_poles, check_poles),
+    "horner": (case_horner, check_horner),
+    "edge": (case_edge, check_edge),
+    "cosine": (case_cosine, check_cosine),
 }
+
+# Image set of a case, written as the last word of sizes.hex
+IMAGE_SETS = {"refill_next": 1}
 
 
 # -----------------------------------------------------------------------------
@@ -244,12 +652,13 @@ CASES = {
 
 def write_case(name, case):
     writes, seam, words = case
-    beats, dropped = stitch.run_frame(writes, seam, words, stitch.test_image,
+    image_set = IMAGE_SETS.get(name, 0)
+    beats, dropped = stitch.run_frame(writes, seam, words, image_of(image_set),
                                       workload.TERMS)
     folder = os.path.join(ROOT, "tests", "cases", name)
     os.makedirs(folder, exist_ok=True)
     files = {
-        "sizes.hex": ["%08x" % n for n in (len(writes), len(words), len(beats), 0)],
+        "sizes.hex": ["%08x" % n for n in (len(writes), len(words), len(beats), image_set)],
         "regs.hex": ["%03x%08x" % (address, data) for address, data in writes],
         "seam.hex": ["%08x" % word for word in seam],
         "desc.hex": ["%040x" % word for word in words],
