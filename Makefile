@@ -32,6 +32,11 @@ SCAN       := flow/scan/swap.tcl flow/scan/stitch.tcl
 SYNTH_IN     := design.json $(RTL) $(SETUP) $(BLOCK)/synth.tcl
 FLOORPLAN_IN := $(BUILD)/synth.v $(SETUP) $(FLOW_LIB) $(SDC) $(BLOCK)/floorplan.tcl $(BLOCK)/pdn.tcl
 PLACE_IN     := $(BUILD)/2_floorplan.odb $(SETUP) $(FLOW_LIB) $(SDC) $(SCAN) $(BLOCK)/place.tcl
+CTS_IN       := $(BUILD)/3_place.odb $(SETUP) $(FLOW_LIB) $(SDC) $(BLOCK)/clock.tcl
+GRT_IN       := $(BUILD)/4_cts.odb $(SETUP) $(FLOW_LIB) $(SDC) $(BLOCK)/route.tcl
+ROUTE_IN     := $(BUILD)/5_1_grt.odb $(SETUP) $(FLOW_LIB) $(SDC) $(BLOCK)/route.tcl
+FINISH_IN    := $(BUILD)/5_2_route.odb $(SETUP) $(FLOW_LIB) $(SDC) $(BLOCK)/finish.tcl
+GDS_IN       := $(BUILD)/final.def $(SETUP) flow/klayout/stream.tcl flow/klayout/stream.py
 
 define record_inputs
 	@mkdir -p $(BUILD) $(LOGS) $(REPORTS)
@@ -51,10 +56,15 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place reports cts
+.PHONY: synth floorplan place reports cts grt route finish gds eco
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place:     $(BUILD)/3_place.odb
+cts:       $(BUILD)/4_cts.odb
+grt:       $(BUILD)/5_1_grt.odb
+route:     $(BUILD)/5_2_route.odb
+finish:    $(BUILD)/final.gds
+gds:       $(BUILD)/final.gds
 
 $(BUILD)/synth.inputs: FORCE
 	$(call record_inputs,$@,$(SYNTH_IN))
@@ -87,8 +97,44 @@ reports: $(BUILD)/3_place.odb
 	done; \
 	if [ -n "$$failed" ]; then echo "reports failed:$$failed"; exit 1; fi
 
-cts: $(BUILD)/3_place.odb
+$(BUILD)/cts.inputs: FORCE | $(BUILD)/3_place.odb
+	$(call record_inputs,$@,$(CTS_IN))
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
 	$(call run_logged,4_cts,$(OPENROAD) $(BLOCK)/clock.tcl)
+
+$(BUILD)/grt.inputs: FORCE | $(BUILD)/4_cts.odb
+	$(call record_inputs,$@,$(GRT_IN))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs
+	$(call run_logged,5_1_grt,FLOW_STOP=global $(OPENROAD) $(BLOCK)/route.tcl)
+
+# detailed routing starts only from a clean global route with timing nearly met
+$(BUILD)/route.inputs: FORCE | $(BUILD)/5_1_grt.odb
+	$(call record_inputs,$@,$(ROUTE_IN))
+
+$(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
+	$(call run_logged,5_2_route,FLOW_START=detail $(OPENROAD) $(BLOCK)/route.tcl)
+
+$(BUILD)/finish.inputs: FORCE | $(BUILD)/5_2_route.odb
+	$(call record_inputs,$@,$(FINISH_IN))
+
+$(BUILD)/final.odb: $(BUILD)/finish.inputs
+	$(call run_logged,6_finish,$(OPENROAD) $(BLOCK)/finish.tcl)
+
+$(BUILD)/final.def: $(BUILD)/final.odb
+
+$(BUILD)/gds.inputs: FORCE | $(BUILD)/final.odb
+	$(call record_inputs,$@,$(GDS_IN))
+
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	$(call run_logged,6_gds,tclsh flow/klayout/stream.tcl)
+
+# An ECO round rewrites the final views in place, after a sign-off run
+# has left its parasitics under build/signoff.
+eco: $(BUILD)/final.odb
+	$(call run_logged,7_eco,$(OPENROAD) $(BLOCK)/eco.tcl)
+	$(MAKE) gds
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -123,8 +169,31 @@ bench:
 lint:
 	sh tests/lint.sh
 
-signoff:
-	$(SIGNOFF)
+# The whole sign-off run, then the project's own checks on the same
+# layout. Both always run; the target fails if either fails.
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Figures that the signoff command does not measure, from the routed
+# database with its extracted parasitics
+FINAL_ENV := STAGE_DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef CLOCK_TREE_BUILT=1
+OWN_CHECKS := stage_table register_fanout vt_share utilization clock_report
+
+.PHONY: own-checks
+own-checks: $(BUILD)/final.gds
+	@failed=""; \
+	for script in $(OWN_CHECKS); do \
+	  $(FINAL_ENV) $(OPENROAD) flow/scripts/$$script.tcl 2>&1 | tee $(LOGS)/own_$$script.log \
+	    || failed="$$failed $$script"; \
+	done; \
+	SHIFT_WORK=$(BUILD)/shift_sim sh flow/scan/shift_sim.sh $(BUILD)/final.odb $(REPORTS)/scan_chains.txt \
+	  2>&1 | tee $(LOGS)/own_shift_sim.log || failed="$$failed shift_sim"; \
+	sh tests/four_state.sh 2>&1 | tee $(LOGS)/own_four_state.log || failed="$$failed four_state"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
 
 .PHONY: clean
 clean:

@@ -30,3 +30,153 @@ proc write_layout_image {file} {
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Pins false} $file
 }
+
+# ----------------------------------------------------------------------------
+# Slack by corner
+# ----------------------------------------------------------------------------
+proc corner_slack {corner min_max} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
+}
+
+proc corner_tns {corner min_max} {
+  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $min_max]]
+}
+
+proc print_slack_summary {stage corners} {
+  foreach corner $corners {
+    puts [format "slack %-10s %-3s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f ps" $stage $corner \
+      [corner_slack $corner max] [corner_tns $corner max] [corner_slack $corner min] [corner_tns $corner min]]
+  }
+}
+
+proc write_corner_timing_report {file corners} {
+  utl::teeFileBegin $file
+  print_slack_summary [file rootname [file tail $file]] $corners
+  foreach corner $corners {
+    puts "\n==== $corner setup"
+    report_checks -scenes $corner -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+    puts "\n==== $corner hold"
+    report_checks -scenes $corner -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  utl::teeFileEnd
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Registers whose data comes from or goes to a port with a budget. Clocks,
+# resets and scan_en carry none.
+proc port_register_pins {} {
+  set skip {clk apb_clk rst_n apb_rst_n scan_en}
+  set inputs  [lmap port [get_ports -filter "direction == input"] \
+    {expr {[get_name $port] in $skip ? [continue] : $port}}]
+  set cells [concat \
+    [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
+  set pins {}
+  foreach cell [lsort -unique $cells] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin ne ""} {
+      lappend pins [get_full_name $clock_pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Arrival of each port register against the mean of the registers of its
+# clock, as the SDC's port budgets count it
+proc clock_offsets {corners {port_pins {}}} {
+  if {[llength $port_pins] == 0} {
+    set port_pins [port_register_pins]
+  }
+  set offsets {}
+  foreach clock {clk apb_clk} {
+    lassign [::clock_arrival::measure $clock] name latencies means
+    set by_name {}
+    dict for {pin by_corner} $latencies {
+      dict set by_name [sta::get_full_name $pin] $by_corner
+    }
+    foreach pin_name $port_pins {
+      if {![dict exists $by_name $pin_name]} {
+        continue
+      }
+      foreach corner $corners {
+        set offset [expr {1e12 * ([dict get $by_name $pin_name $corner] - [dict get $means $corner])}]
+        dict set offsets $pin_name $corner [list $name $offset]
+      }
+    }
+  }
+  return $offsets
+}
+
+# SRAM clock pins against the mean of the clk registers
+proc sram_clock_offsets {corners} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set offsets {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == clk"] {
+    set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+    foreach corner $corners {
+      set offset [expr {1e12 * ([dict get $arrivals $corner] - [dict get $means $corner])}]
+      dict set offsets [get_full_name $pin] $corner [list clk $offset]
+    }
+  }
+  return $offsets
+}
+
+proc write_clock_report {file corners} {
+  global port_skew_limit
+  utl::teeFileBegin $file
+  foreach corner $corners {
+    puts "\n==== $corner"
+    report_clock_skew -setup -scenes $corner -digits 1
+    report_clock_latency -scenes $corner -digits 1
+    foreach clock {clk apb_clk} {
+      puts [format "mean arrival %-8s %-3s %7.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+  }
+
+  puts "\n==== port registers against the mean arrival"
+  set offsets [clock_offsets $corners]
+  set worst [dict create]
+  set outside 0
+  dict for {pin by_corner} $offsets {
+    dict for {corner entry} $by_corner {
+      lassign $entry clock offset
+      if {![dict exists $worst $clock $corner] || abs($offset) > abs([dict get $worst $clock $corner])} {
+        dict set worst $clock $corner $offset
+      }
+      if {abs($offset) > $port_skew_limit} {
+        incr outside
+        puts [format "  outside %-60s %-8s %-3s %+7.1f ps" $pin $clock $corner $offset]
+      }
+    }
+  }
+  dict for {clock by_corner} $worst {
+    dict for {corner offset} $by_corner {
+      puts [format "port skew %-8s %-3s worst %+7.1f ps, limit %d ps" $clock $corner $offset $port_skew_limit]
+    }
+  }
+  puts "port registers [dict size $offsets], outside the limit $outside"
+
+  puts "\n==== SRAM clock pins against the mean arrival"
+  dict for {pin by_corner} [sram_clock_offsets $corners] {
+    dict for {corner entry} $by_corner {
+      puts [format "  %-60s %-3s %+7.1f ps" $pin $corner [lindex $entry 1]]
+    }
+  }
+  utl::teeFileEnd
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+proc count_drc_markers {file} {
+  if {![file exists $file]} {
+    error "count_drc_markers: $file is missing"
+  }
+  set channel [open $file]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $markers
+}

@@ -84,3 +84,58 @@ proc read_constraints {mode} {
     error "read_constraints: $file gave $warnings warnings"
   }
 }
+
+# After the tree the port budgets count from the built clock. The SDC is
+# read with parasitics in place, and they are loaded again afterwards
+# because a set_load read later is timed wrongly until then.
+proc read_built_clock_constraints {mode load_parasitics} {
+  uplevel #0 $load_parasitics
+  set ::clock_tree_built 1
+  read_constraints $mode
+  uplevel #0 $load_parasitics
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Layers and adjustments live in the router, not in the database, so every
+# session that routes sets them again.
+proc set_stage_routing_layers {} {
+  global signal_layers clock_layers layer_adjust
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjust
+}
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+# Fill, taps and other cells without a Liberty view stay out of the netlist.
+proc write_final_views {} {
+  global build_dir
+  save_stage final
+  write_def $build_dir/final.def
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![$master isBlock] && [get_lib_cells -quiet */[$master getName]] eq ""} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $build_dir/final.v
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# scan_en is freed so that the shift paths into SI get their hold repair
+# as well as the functional ones. The delay cells, barred with the other
+# small cells, are allowed here to keep the number of hold cells down.
+proc repair_hold_all_modes {} {
+  global hold_margin hold_cells
+  unset_dont_use [get_lib_cells */$hold_cells]
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use [get_lib_cells */$hold_cells]
+}

@@ -1,7 +1,263 @@
 # ============================================================================
-# clock.tcl   Clock tree of ouzel_stch
+# clock.tcl   Clock tree and post-tree timing repair of ouzel_stch
 # ============================================================================
 
-# The tree, the SDC re-read with clock_tree_built set and the hold repair
-# at both corners come with this step. Until then the flow ends at placement.
-error "clock.tcl: the clock tree step is not part of the flow yet, the last stage is 3_place"
+source flow/ouzel_stch/setup.tcl
+source flow/lib/session.tcl
+source flow/lib/geometry.tcl
+source flow/lib/reports.tcl
+
+set flow_start tree
+if {[info exists ::env(FLOW_START)]} {
+  set flow_start $::env(FLOW_START)
+}
+file mkdir $report_dir
+
+if {$flow_start eq "tree"} {
+
+  open_stage 3_place $stage_corners
+  read_constraints func
+  set_dont_use $dont_use
+  set block [ord::get_db_block]
+
+  # --------------------------------------------------------------------------
+  # SRAM clock pins
+  # --------------------------------------------------------------------------
+  # The tree builder would give the SRAMs a macro tree of their own, clocked
+  # well ahead of the flops. Their clock pins come off the net here and go
+  # back on the register tree once it is built.
+  set sram_clocks {}
+  foreach inst [find_macros] {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $inst [[$pin getNet] getName]
+    $pin disconnect
+  }
+  puts "clock.tcl: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+
+  # --------------------------------------------------------------------------
+  # Clock tree
+  # --------------------------------------------------------------------------
+  # The kit's clock wire estimate (51 ohm/um) is well above the M5 that the
+  # tree is routed on, which would oversize the tree.
+  set_wire_rc -clock -layer $clock_wire_layer
+  repair_clock_inverters
+
+  # Dummy loads are left out. With two corners loaded the builder picks the
+  # dummy cell from the fast Liberty and stops with CTS-0118.
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+    -buf_list $clock_buffers -root_buf $clock_root_buffer
+  step_done clock_tree
+
+  # --------------------------------------------------------------------------
+  # SRAMs on the register tree
+  # --------------------------------------------------------------------------
+  # Each SRAM gets a buffer of its own, driven from the net that feeds the
+  # nearest register leaf. Its clock pin then arrives with the leaf's flops,
+  # and its large pin load stays off the leaf, which keeps the slew sharp.
+  proc register_leaf_nets {net} {
+    set leaves {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend leaves {*}[register_leaf_nets [$output getNet]]
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+    return $leaves
+  }
+
+  proc box_center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {inst net_name} $sram_clocks {
+    set pin    [$inst findITerm clk]
+    set leaves [register_leaf_nets [$block findNet $net_name]]
+    if {[llength $leaves] == 0} {
+      error "clock.tcl: $net_name has no register leaf for [$inst getName]"
+    }
+    lassign [box_center [$pin getBBox]] pin_x pin_y
+    set best ""
+    foreach leaf $leaves {
+      lassign [box_center [[[$leaf getFirstOutput] getInst] getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    $pin connect $feed
+    set box [$inst getBBox]
+    set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -3.0 : 3.0}]
+    set location [list [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]]
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins [$inst getName]/clk] \
+      -location $location -buffer_name sram_clock -net_name sram_clock
+    puts [format "clock.tcl: %-40s fed from %-32s beside leaf %.1f um away" [$inst getName] [$feed getName] \
+      [expr {$best_distance / double($dbu)}]]
+  }
+  step_done sram_clocks
+
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  save_stage 4_1_tree
+  step_done legalize_tree
+
+} else {
+
+  open_stage 4_1_tree $stage_corners
+  set_dont_use $dont_use
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_placement_padding -global -left 1 -right 1
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets from the built tree
+# ----------------------------------------------------------------------------
+read_built_clock_constraints func {estimate_parasitics -placement}
+print_slack_summary tree $stage_corners
+
+# ----------------------------------------------------------------------------
+# Gated groups against the free tree
+# ----------------------------------------------------------------------------
+# The tree builder leaves the larger gated groups 20 to 40 ps ahead of the
+# free branches. That skew costs hold buffers along the scan chains and
+# setup at the clock gate enables, so each early group gets buffers in
+# front of its clock gate until its mean is within a few ps of the free
+# tree's. insert_buffer crashes (signal 11) unless it is given names.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set groups [dict create]
+  dict for {pin by_corner} $latencies {
+    dict lappend groups [clock_gate_of [sta::sta_to_db_pin $pin]] [expr {1e12 * [dict get $by_corner ss]}]
+  }
+  set free [dict get $groups ""]
+  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set early {}
+  dict for {gate arrivals} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$gate ne "" && $mean < $free_mean - $gate_balance_limit} {
+      lappend early $gate
+    }
+  }
+  puts [format "clock.tcl: balance round %d, free tree mean %.1f ps, %d of %d gated groups early" \
+    $round $free_mean [llength $early] [expr {[dict size $groups] - 1}]]
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach gate $early {
+    set pin [get_pins [string map {\\[ \\[ \\] \\] [ \\[ ] \\]} $gate]/CLK]
+    insert_buffer -buffer_cell $skew_buffer -load_pins $pin -buffer_name gate_delay -net_name gate_delay
+  }
+  estimate_parasitics -placement
+}
+step_done gate_balance
+
+# ----------------------------------------------------------------------------
+# Port register skew
+# ----------------------------------------------------------------------------
+# A port register that the tree still clocks early gets a buffer in front
+# of its clock pin. One clocked late moves, once, to the net that feeds its
+# leaf buffer. That loads the upper net, so it serves only a few registers.
+proc move_up_clock_pin {pin_name} {
+  set iterm  [sta::sta_to_db_pin [get_pins $pin_name]]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect [[[$driver getInst] findITerm A] getNet]
+  return 1
+}
+
+set port_pins [port_register_pins]
+set moved_up  {}
+for {set round 1} {$round <= 3} {incr round} {
+  set early [dict create]
+  set late  [dict create]
+  dict for {pin by_corner} [clock_offsets $stage_corners $port_pins] {
+    dict for {corner entry} $by_corner {
+      set offset [lindex $entry 1]
+      if {$offset < -$port_skew_limit} {
+        dict set early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin 1
+      } elseif {$offset > $port_skew_limit && $pin ni $moved_up} {
+        dict set late $pin 1
+      }
+    }
+  }
+  if {[dict size $early] == 0 && ([dict size $late] == 0 || [dict size $late] > $late_port_limit)} {
+    break
+  }
+  dict for {net pins} $early {
+    insert_buffer -buffer_cell $skew_buffer -load_pins [dict keys $pins] -buffer_name port_delay -net_name port_delay
+  }
+  if {[dict size $late] <= $late_port_limit} {
+    foreach pin [dict keys $late] {
+      if {[move_up_clock_pin $pin]} {
+        lappend moved_up $pin
+      }
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock.tcl: skew round $round, buffers on [dict size $early] leaf nets, [llength $moved_up] late registers moved up"
+}
+detailed_placement
+estimate_parasitics -placement
+step_done port_skew
+
+# ----------------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------------
+repair_timing -setup -repair_tns 100
+step_done repair_setup
+
+repair_hold_all_modes
+step_done repair_hold
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+print_slack_summary cts $stage_corners
+
+save_stage 4_cts
+step_done legalize
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+write_corner_timing_report $report_dir/cts_timing.txt $stage_corners
+write_clock_report $report_dir/cts_clock.txt $stage_corners
+set_stage_routing_layers
+write_congestion_report $report_dir/cts_congestion.txt
+write_layout_image $report_dir/cts.png
+step_done reports

@@ -108,3 +108,27 @@ set layer_adjust  0.25
 # ----------------------------------------------------------------------------
 set place_density 0.62
 set place_corner  ss
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+set stage_corners      {ss ff}
+set clock_buffers      {BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_wire_layer   M5
+set skew_buffer        BUFx2_ASAP7_75t_L
+set port_skew_limit    30
+set gate_balance_limit 5
+set late_port_limit    8
+set hold_margin        12
+set hold_cells         HB*xp67_ASAP7_75t_*
+set route_setup_floor  -50
+set route_hold_floor   -5
+set rcx_rules          $kit_dir/rcx_patterns.rules
+set klayout_tech       $kit_dir/KLayout/asap7.lyt
+set cell_gds           {}
+set fill_cells         {}
+foreach vt $vt_flavours {
+  lappend cell_gds   $kit_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -40,16 +40,18 @@ source $layer_rc
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built 1
 }
-read_constraints func
 
-# A routed database is timed with its extracted parasitics.
+# A routed database is timed with its extracted parasitics, read before
+# the SDC so that the port budgets count from the propagated tree.
 if {[info exists ::env(SPEF)]} {
   if {![file exists $::env(SPEF)]} {
     puts "FAIL  stage table: $::env(SPEF) is missing"
     exit 1
   }
   read_spef $::env(SPEF)
+  read_constraints func
 } else {
+  read_constraints func
   estimate_parasitics -placement
 }
 

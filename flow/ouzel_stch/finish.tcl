@@ -1,0 +1,66 @@
+# ============================================================================
+# finish.tcl   Fill, final checks and views of ouzel_stch
+# ============================================================================
+
+source flow/ouzel_stch/setup.tcl
+source flow/lib/session.tcl
+source flow/lib/reports.tcl
+
+set source_stage 5_2_route
+if {[info exists ::env(FINISH_FROM)]} {
+  set source_stage $::env(FINISH_FROM)
+}
+open_stage $source_stage $stage_corners
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+# Plain fillers only, in every flavour so that each implant row is closed.
+# Decap cells placed after routing can break spacing to the wires beside
+# them.
+filler_placement $fill_cells
+global_connect
+step_done fill
+
+# ----------------------------------------------------------------------------
+# Final checks
+# ----------------------------------------------------------------------------
+utl::teeFileBegin $report_dir/final_checks.txt
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $report_dir/final_antennas.txt]
+set drc_markers  [count_drc_markers $report_dir/route_drc.rpt]
+puts [format "final check %-24s %d" "antenna violations" $antenna_nets]
+puts [format "final check %-24s %d" "detailed-route DRC" $drc_markers]
+utl::teeFileEnd
+step_done checks
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_final_views
+step_done views
+
+# ASAP7 ships one extraction rule set, so one SPEF serves both corners.
+# Each corner reads it on its own, or the fast corner keeps the slow one's.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/final.spef
+set load_spef {}
+foreach corner $stage_corners {
+  append load_spef "read_spef -corner $corner $build_dir/final.spef\n"
+}
+read_built_clock_constraints func $load_spef
+step_done extraction
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+print_slack_summary final $stage_corners
+write_corner_timing_report $report_dir/final_timing.txt $stage_corners
+write_clock_report $report_dir/final_clock.txt $stage_corners
+report_design_area
+write_layout_image $report_dir/final.png
+step_done reports
