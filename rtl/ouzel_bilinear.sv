@@ -3,34 +3,34 @@
 // ============================================================================
 
 module ouzel_bilinear (
-  input  logic        clk,
-  input  logic        rst_sync_n,
-  input  logic        scan_en,
-  input  logic [1:0]  run,
+  input  logic                 clk,
+  input  logic                 rst_sync_n,
+  input  logic                 scan_en,
+  input  logic [1:0]           run,
 
   // window from the cache D stage
-  input  logic        d_valid,
-  input  logic [29:0] d_p00,
-  input  logic [29:0] d_p10,
-  input  logic [29:0] d_p01,
-  input  logic [29:0] d_p11,
-  input  logic [4:0]  d_fx,
-  input  logic [4:0]  d_fy,
-  input  logic [8:0]  d_w,
-  input  logic [1:0]  d_kind,
-  input  logic        d_last,
-  input  logic        d_first,
+  input  logic                 d_valid,
+  input  logic [29:0]          d_p00,
+  input  logic [29:0]          d_p10,
+  input  logic [29:0]          d_p01,
+  input  logic [29:0]          d_p11,
+  input  logic [4:0]           d_fx,
+  input  logic [4:0]           d_fy,
+  input  logic [8:0]           d_w,
+  input  logic [1:0]           d_kind,
+  input  logic                 d_last,
+  input  logic                 d_first,
 
   // filtered pass to blend
-  output logic        b2_valid,
-  output logic [29:0] b2_pixel,
-  output logic [1:0]  b2_kind,
-  output logic        b2_last,
-  output logic        b2_first,
+  output logic                 b2_valid,
+  output logic [29:0]          b2_pixel,
+  output logic [1:0]           b2_kind,
+  output logic                 b2_last,
+  output logic                 b2_first,
 
-  // blend row selects, one copy per channel
-  output logic [2:0][7:0] b2_row_select,
-  output logic [2:0]      b2_base_select
+  // blend row selects, one copy per channel and half
+  output logic [2:0][1:0][7:0] b2_row_select,
+  output logic [2:0][1:0]      b2_base_select
 );
 
   // ---------------------------------------------------------------------------
@@ -46,14 +46,19 @@ module ouzel_bilinear (
     compress = {carry, sum};
   endfunction
 
-  function automatic logic [9:0] lerp(input logic [9:0] a, input logic [9:0] b, input logic [4:0] f);
+  // f comes in two copies, one for each half of the channel
+  function automatic logic [9:0] lerp(input logic [9:0] a, input logic [9:0] b, input logic [1:0][4:0] f);
     logic [14:0] row [6];
     logic [29:0] l1a;
     logic [29:0] l1b;
     logic [29:0] l2;
     logic [29:0] l3;
+    logic [4:0]  low;
+    logic [4:0]  high;
+    low  = f[0];
+    high = f[1];
     for (int i = 0; i < 5; i++)
-      row[i] = 15'(f[i] ? b : a) << i;
+      row[i] = 15'({high[i] ? b[9:5] : a[9:5], low[i] ? b[4:0] : a[4:0]}) << i;
     row[5] = 15'(a);
 
     l1a  = compress(row[0], row[1], row[2]);
@@ -63,7 +68,7 @@ module ouzel_bilinear (
     lerp = 10'((l3[14:0] + l3[29:15] + 15'd16) >> 5);
   endfunction
 
-  function automatic logic [29:0] lerp_pixel(input logic [29:0] a, input logic [29:0] b, input logic [2:0][4:0] f);
+  function automatic logic [29:0] lerp_pixel(input logic [29:0] a, input logic [29:0] b, input logic [2:0][1:0][4:0] f);
     for (int c = 0; c < 3; c++)
       lerp_pixel[10*c +: 10] = lerp(a[10*c +: 10], b[10*c +: 10], f[c]);
   endfunction
@@ -91,17 +96,16 @@ module ouzel_bilinear (
   // ---------------------------------------------------------------------------
   // B1, horizontal
   // ---------------------------------------------------------------------------
-  // The vertical weight is kept in one copy per channel, so that each copy
-  // steers ten row selects.
-  logic        bilinear_b1_valid;
-  logic [29:0] bilinear_b1_top;
-  logic [29:0] bilinear_b1_bot;
-  (* keep *)
-  logic [2:0][4:0] bilinear_b1_fy;
-  logic [8:0]  bilinear_b1_w;
-  logic [1:0]  bilinear_b1_kind;
-  logic        bilinear_b1_last;
-  logic        bilinear_b1_first;
+  // The vertical weight is kept in one copy per channel and half, so that
+  // each copy steers five row selects.
+  logic                 bilinear_b1_valid;
+  logic [29:0]          bilinear_b1_top;
+  logic [29:0]          bilinear_b1_bot;
+  logic [2:0][1:0][4:0] bilinear_b1_fy;
+  logic [8:0]           bilinear_b1_w;
+  logic [1:0]           bilinear_b1_kind;
+  logic                 bilinear_b1_last;
+  logic                 bilinear_b1_first;
 
   always_ff @(posedge b1_clk) begin
     if (!rst_sync_n) begin
@@ -118,26 +122,28 @@ module ouzel_bilinear (
   end
 
   always_ff @(posedge b1_clk) begin
-    bilinear_b1_top <= lerp_pixel(d_p00, d_p10, {3{d_fx}});
-    bilinear_b1_bot <= lerp_pixel(d_p01, d_p11, {3{d_fx}});
-    bilinear_b1_fy  <= {3{d_fy}};
+    bilinear_b1_top <= lerp_pixel(d_p00, d_p10, {6{d_fx}});
+    bilinear_b1_bot <= lerp_pixel(d_p01, d_p11, {6{d_fx}});
     bilinear_b1_w   <= d_w;
+  end
+
+  (* keep *)
+  always_ff @(posedge b1_clk) begin
+    bilinear_b1_fy <= {6{d_fy}};
   end
 
   // ---------------------------------------------------------------------------
   // B2, vertical
   // ---------------------------------------------------------------------------
-  logic        bilinear_b2_valid;
-  logic [29:0] bilinear_b2_pixel;
-  logic [1:0]  bilinear_b2_kind;
-  logic        bilinear_b2_last;
-  logic        bilinear_b2_first;
-  (* keep *)
-  logic [2:0][7:0] bilinear_b2_row_select;
-  (* keep *)
-  logic [2:0]      bilinear_b2_base_select;
-  logic [7:0]      row_select;
-  logic            base_select;
+  logic                 bilinear_b2_valid;
+  logic [29:0]          bilinear_b2_pixel;
+  logic [1:0]           bilinear_b2_kind;
+  logic                 bilinear_b2_last;
+  logic                 bilinear_b2_first;
+  logic [2:0][1:0][7:0] bilinear_b2_row_select;
+  logic [2:0][1:0]      bilinear_b2_base_select;
+  logic [7:0]           row_select;
+  logic                 base_select;
 
   // The blend computes w * a0 + (256 - w) * a1 as a sum of rows that each
   // pick a0 or a1. The picks are decoded here so that S starts from a
@@ -162,8 +168,12 @@ module ouzel_bilinear (
 
   always_ff @(posedge b2_clk) begin
     bilinear_b2_pixel <= lerp_pixel(bilinear_b1_top, bilinear_b1_bot, bilinear_b1_fy);
-    bilinear_b2_row_select  <= {3{row_select}};
-    bilinear_b2_base_select <= {3{base_select}};
+  end
+
+  (* keep *)
+  always_ff @(posedge b2_clk) begin
+    bilinear_b2_row_select  <= {6{row_select}};
+    bilinear_b2_base_select <= {6{base_select}};
   end
 
   assign b2_valid = bilinear_b2_valid;

@@ -5,26 +5,26 @@
 module ouzel_blend
   import ouzel_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_sync_n,
-  input  logic             scan_en,
-  input  logic             run,
+  input  logic                 clk,
+  input  logic                 rst_sync_n,
+  input  logic                 scan_en,
+  input  logic                 run,
 
   // filtered pass from B2
-  input  logic             b2_valid,
-  input  logic [29:0]      b2_pixel,
-  input  logic [1:0]       b2_kind,
-  input  logic             b2_last,
-  input  logic             b2_first,
-  input  logic [2:0][7:0]  b2_row_select,
-  input  logic [2:0]       b2_base_select,
+  input  logic                 b2_valid,
+  input  logic [29:0]          b2_pixel,
+  input  logic [1:0]           b2_kind,
+  input  logic                 b2_last,
+  input  logic                 b2_first,
+  input  logic [2:0][1:0][7:0] b2_row_select,
+  input  logic [2:0][1:0]      b2_base_select,
 
   // blend as a carry-save pair per channel, added up in O
-  output logic             s_valid,
-  output logic [2:0][17:0] s_sum,
-  output logic [2:0][17:0] s_carry,
-  output logic             s_last,
-  output logic             s_first
+  output logic                 s_valid,
+  output logic [2:0][17:0]     s_sum,
+  output logic [2:0][17:0]     s_carry,
+  output logic                 s_last,
+  output logic                 s_first
 );
 
   // ---------------------------------------------------------------------------
@@ -76,12 +76,18 @@ module ouzel_blend
     logic [35:0] l2b;
     logic [35:0] l3;
     logic [35:0] l4;
-    logic [7:0]  select;
+    logic [1:0][7:0] select;
+    logic [1:0]      base;
+    logic [9:0]      lens0;
+    logic [9:0]      lens1;
     for (int c = 0; c < 3; c++) begin
       select = b2_row_select[c];
+      base   = b2_base_select[c];
+      lens0  = blend_s_lens0[10*c +: 10];
+      lens1  = b2_pixel[10*c +: 10];
       for (int i = 0; i < 8; i++)
-        row[i] = 18'(select[i] ? blend_s_lens0[10*c +: 10] : b2_pixel[10*c +: 10]) << i;
-      row[8] = 18'(b2_base_select[c] ? blend_s_lens0[10*c +: 10] : b2_pixel[10*c +: 10]);
+        row[i] = 18'({select[1][i] ? lens0[9:5] : lens1[9:5], select[0][i] ? lens0[4:0] : lens1[4:0]}) << i;
+      row[8] = 18'({base[1] ? lens0[9:5] : lens1[9:5], base[0] ? lens0[4:0] : lens1[4:0]});
 
       l1a = compress(row[0], row[1], row[2]);
       l1b = compress(row[3], row[4], row[5]);

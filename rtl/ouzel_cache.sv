@@ -35,6 +35,7 @@ module ouzel_cache #(
   output logic [31:0]  req_demand,
   input  logic         take,
   input  logic [4:0]   take_set,
+  input  logic [31:0]  take_hot,
   output logic [8:0]   take_tx,
   output logic [8:0]   take_ty,
 
@@ -73,10 +74,16 @@ module ouzel_cache #(
   assign req_demand = entry_req & entry_demand;
   assign waiting    = |entry_wait;
 
-  // tile of a pending set for the fill's address
+  // Tile of a pending set for the fill's address, picked by the one-hot
+  // copy of the set so that no set bit steers the whole table.
   logic [12:0] take_tag;
 
-  assign take_tag = entry_tag[take_set];
+  always_comb begin
+    take_tag = '0;
+    for (int s = 0; s < 32; s++)
+      take_tag = take_tag | (entry_tag[s] & {13{take_hot[s]}});
+  end
+
   assign take_tx  = {take_tag[12:6], take_set[1:0]};
   assign take_ty  = {take_tag[5:0], take_set[4:2]};
 
@@ -249,9 +256,8 @@ module ouzel_cache #(
   logic [3:0]       cache_t_raw_first;
   logic             cache_t_step_x;
   logic             cache_t_step_y;
-  logic [3:0]       cache_t_half;
-  logic             cache_t_cx0;
-  logic             cache_t_cy0;
+  logic [3:0][1:0]  cache_t_half;
+  logic [3:0][3:0]  cache_t_window;
   logic [11:0]      cache_t_ix;
   logic [4:0]       cache_t_fx;
   logic [4:0]       cache_t_fy;
@@ -288,9 +294,6 @@ module ouzel_cache #(
     cache_t_raw_first  <= raw_first;
     cache_t_step_x     <= step_x;
     cache_t_step_y     <= step_y;
-    cache_t_half       <= bank_half;
-    cache_t_cx0        <= cx[0];
-    cache_t_cy0        <= cy[0];
     cache_t_ix         <= t_sx[16:5];
     cache_t_fx         <= t_sx[4:0];
     cache_t_fy         <= t_sy[4:0];
@@ -302,17 +305,44 @@ module ouzel_cache #(
 
   assign miss = cache_t_miss;
 
+  // The half of each bank word is selected through two copies, one for each
+  // 15-bit half of the pixel, and the crossbar through a one-hot bank for
+  // each window pixel (p00, p10, p01, p11), so that no register steers more
+  // than 30 selects.
+  (* keep *)
+  always_ff @(posedge t_clk) begin
+    for (int b = 0; b < 4; b++)
+      cache_t_half[b] <= {2{bank_half[b]}};
+  end
+
+  (* keep *)
+  always_ff @(posedge t_clk) begin
+    for (int p = 0; p < 4; p++)
+      cache_t_window[p] <= 4'b0001 << {cy[0] ^ p[1], cx[0] ^ p[0]};
+  end
+
   // ---------------------------------------------------------------------------
   // D, crossbar and window registers
   // ---------------------------------------------------------------------------
   logic [3:0][29:0] bank_pixel;
+  logic [3:0][29:0] window_pixel;
   logic             keep;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic [63:0] bank_word;
+      logic [1:0]  half;
       bank_word     = bank_rdata[b];
-      bank_pixel[b] = cache_t_half[b] ? bank_word[61:32] : bank_word[29:0];
+      half          = cache_t_half[b];
+      bank_pixel[b] = {half[1] ? bank_word[61:47] : bank_word[29:15],
+                       half[0] ? bank_word[46:32] : bank_word[14:0]};
+    end
+    for (int p = 0; p < 4; p++) begin
+      logic [3:0] window;
+      window          = cache_t_window[p];
+      window_pixel[p] = '0;
+      for (int b = 0; b < 4; b++)
+        window_pixel[p] = window_pixel[p] | (bank_pixel[b] & {30{window[b]}});
     end
   end
 
@@ -347,10 +377,10 @@ module ouzel_cache #(
   end
 
   always_ff @(posedge d_clk) begin
-    cache_d_p00   <= bank_pixel[{cache_t_cy0, cache_t_cx0}] & {30{keep}};
-    cache_d_p10   <= bank_pixel[{cache_t_cy0, ~cache_t_cx0}] & {30{keep}};
-    cache_d_p01   <= bank_pixel[{~cache_t_cy0, cache_t_cx0}] & {30{keep}};
-    cache_d_p11   <= bank_pixel[{~cache_t_cy0, ~cache_t_cx0}] & {30{keep}};
+    cache_d_p00   <= window_pixel[0] & {30{keep}};
+    cache_d_p10   <= window_pixel[1] & {30{keep}};
+    cache_d_p01   <= window_pixel[2] & {30{keep}};
+    cache_d_p11   <= window_pixel[3] & {30{keep}};
     cache_d_fx    <= cache_t_fx & {5{keep}};
     cache_d_fy    <= cache_t_fy & {5{keep}};
     cache_d_w     <= cache_t_w & {9{keep}};
@@ -498,11 +528,13 @@ module ouzel_cache #(
     cand_tx[1]    = cache_drift_right ? chosen_tx + 9'd1 : chosen_tx - 9'd1;
   end
 
-  logic [1:0]       cache_d_pf_valid;
-  logic [8:0]       cache_d_pf_ty;
-  logic [1:0][8:0]  cache_d_pf_tx;
-  logic [3:0][2:0]  cache_d_pf_row_a;
-  logic [2:0]       cache_d_pf_row_b;
+  logic [1:0]           cache_d_pf_valid;
+  logic [8:0]           cache_d_pf_ty;
+  logic [1:0][8:0]      cache_d_pf_tx;
+  logic [1:0][1:0]      cache_d_pf_col;
+  logic [1:0]           cache_d_pf_tag_col;
+  logic [3:0][1:0][2:0] cache_d_pf_row_a;
+  logic [2:0]           cache_d_pf_row_b;
 
   // Candidates skipped while the pass in D allocates are kept for the held
   // cycles that follow, unless that pass brings its own.
@@ -524,20 +556,24 @@ module ouzel_cache #(
     end
   end
 
-  // kept copies of the row, one per column for the table read and one for
-  // the allocation
+  // Kept copies of the row, two per column for the table read (flags and
+  // tag bits) and one for the allocation, and of the candidate columns for
+  // the allocation and its tag.
   for (genvar c = 0; c < 4; c++) begin : g_pf_row
     (* keep *)
     always_ff @(posedge d_clk) begin
       if (pf_load)
-        cache_d_pf_row_a[c] <= cand_ty[2:0];
+        cache_d_pf_row_a[c] <= {2{cand_ty[2:0]}};
     end
   end
 
   (* keep *)
   always_ff @(posedge d_clk) begin
-    if (pf_load)
-      cache_d_pf_row_b <= cand_ty[2:0];
+    if (pf_load) begin
+      cache_d_pf_row_b   <= cand_ty[2:0];
+      cache_d_pf_col     <= {cand_tx[1][1:0], cand_tx[0][1:0]};
+      cache_d_pf_tag_col <= cand_tx[1][1:0];
+    end
   end
 
   // The candidates are checked every cycle until replaced. A candidate in a
@@ -553,12 +589,17 @@ module ouzel_cache #(
   assign pf_row       = cache_d_pf_ty[2:0];
   assign demand_cycle = cache_t_valid & cache_t_miss;
 
-  // the row is read through its own copy of the row register
+  // the row is read through its own copies of the row register
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [4:0] s;
-      s = {cache_d_pf_row_a[c], 2'(c)};
-      pf_row_word[c] = {entry_valid[s], entry_pending[s], entry_tag[s][7:6], entry_tag[s][1:0]};
+      logic [1:0][2:0] row;
+      logic [4:0]      flag_set;
+      logic [4:0]      tag_set;
+      row      = cache_d_pf_row_a[c];
+      flag_set = {row[0], 2'(c)};
+      tag_set  = {row[1], 2'(c)};
+      pf_row_word[c] = {entry_valid[flag_set], entry_pending[flag_set],
+                        entry_tag[tag_set][7:6], entry_tag[tag_set][1:0]};
     end
   end
 
@@ -590,7 +631,7 @@ module ouzel_cache #(
     for (int c = 0; c < 4; c++) begin
       if (demand_cycle)
         alloc_tx_part[c] = demand_tx_part[c];
-      else if (cache_d_pf_tx[1][1:0] == 2'(c))
+      else if (cache_d_pf_tag_col == 2'(c))
         alloc_tx_part[c] = cache_d_pf_tx[1][8:2];
       else
         alloc_tx_part[c] = cache_d_pf_tx[0][8:2];
@@ -617,7 +658,6 @@ module ouzel_cache #(
       logic taken;
       logic [7:0] row_hot;
       logic [3:0] col_hot;
-      logic [8:0] pf_tx;
 
       complete       = fill_we & fill_last & (fill_addr[7:3] == 5'(s));
       demand_alloc   = 1'b0;
@@ -634,12 +674,11 @@ module ouzel_cache #(
       end
       prefetch_alloc = 1'b0;
       for (int c = 0; c < 2; c++) begin
-        pf_tx = cache_d_pf_tx[c];
-        if (pf_alloc[c] & (cache_d_pf_row_b == 3'(s / 4)) & (pf_tx[1:0] == 2'(s % 4)))
+        if (pf_alloc[c] & (cache_d_pf_row_b == 3'(s / 4)) & (cache_d_pf_col[c] == 2'(s % 4)))
           prefetch_alloc = 1'b1;
       end
       first_clear = chosen & (d_lane_set[chosen_lane] == 5'(s));
-      taken       = take & (take_set == 5'(s));
+      taken       = take & take_hot[s];
 
       if (!rst_sync_n || frame_start) begin
         entry_valid[s]   <= 1'b0;
@@ -684,7 +723,6 @@ module ouzel_cache #(
     always_comb begin
       logic [7:0] row_word;
       logic [3:0] col_word;
-      logic [8:0] tx_word;
       demand_hit = 1'b0;
       for (int l = 0; l < 4; l++) begin
         row_word   = d_row_hot[l / 2];
@@ -692,11 +730,9 @@ module ouzel_cache #(
         demand_hit = demand_hit | (lane_alloc[l] & row_word[s / 4] & col_word[s % 4]);
       end
       prefetch_hit = 1'b0;
-      for (int c = 0; c < 2; c++) begin
-        tx_word      = cache_d_pf_tx[c];
+      for (int c = 0; c < 2; c++)
         prefetch_hit = prefetch_hit | (pf_alloc[c] & (cache_d_pf_row_b == 3'(s / 4))
-                                                   & (tx_word[1:0] == 2'(s % 4)));
-      end
+                                                   & (cache_d_pf_col[c] == 2'(s % 4)));
     end
 
     ouzel_clock_gate u_gate_tag (

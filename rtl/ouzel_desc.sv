@@ -117,7 +117,7 @@ module ouzel_desc (
   logic                    read_advance;
 
   assign read_advance      = issue_pop & run;
-  assign read_pointer_next = frame_start ? 3'd0 : desc_read_pointer + 3'(read_advance);
+  assign read_pointer_next = (!rst_sync_n || frame_start) ? 3'd0 : desc_read_pointer + 3'(read_advance);
   assign count_after_read  = write_pointer - read_pointer_next;
 
   always_ff @(posedge clk) begin
@@ -126,14 +126,36 @@ module ouzel_desc (
   end
 
   always_ff @(posedge read_clk) begin
-    if (!rst_sync_n)
-      desc_read_pointer <= 3'd0;
-    else
-      desc_read_pointer <= read_pointer_next;
+    desc_read_pointer <= read_pointer_next;
   end
 
-  assign desc_head_valid   = write_pointer != desc_read_pointer;
-  assign desc_head_vectors = desc_fifo_entry[desc_read_pointer[1:0]];
+  assign desc_head_valid = write_pointer != desc_read_pointer;
+
+  // The head is read in slices of 24 bits, each through its own one-hot
+  // copy of the read pointer.
+  localparam int SLICE_BITS  = 24;
+  localparam int READ_SLICES = 144 / SLICE_BITS;
+
+  for (genvar g = 0; g < READ_SLICES; g++) begin : g_read
+    logic [DEPTH-1:0]      desc_read_select;
+    logic [SLICE_BITS-1:0] slice;
+
+    (* keep *)
+    always_ff @(posedge read_clk) begin
+      desc_read_select <= DEPTH'(1) << read_pointer_next[1:0];
+    end
+
+    always_comb begin
+      logic [143:0] entry;
+      slice = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        entry = desc_fifo_entry[e];
+        slice = slice | (entry[SLICE_BITS*g +: SLICE_BITS] & {SLICE_BITS{desc_read_select[e]}});
+      end
+    end
+
+    assign desc_head_vectors[SLICE_BITS*g +: SLICE_BITS] = slice;
+  end
 
   // ---------------------------------------------------------------------------
   // Ready

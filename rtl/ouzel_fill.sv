@@ -14,6 +14,7 @@ module ouzel_fill (
   input  logic [1:0][31:0]      req_demand,
   output logic [1:0]            take,
   output logic [4:0]            take_set,
+  output logic [31:0]           take_hot,
   input  logic [1:0][8:0]       take_tx,
   input  logic [1:0][8:0]       take_ty,
 
@@ -75,6 +76,7 @@ module ouzel_fill (
   logic [1:0]       pick_class;
   logic [31:0]      pick_bits;
   logic [4:0]       pick_set;
+  logic [31:0]      pick_hot;
   logic             pick_go;
 
   assign pick_vector = {req[1], req[0], req_demand[1], req_demand[0]};
@@ -95,6 +97,7 @@ module ouzel_fill (
       if (pick_bits[s])
         pick_set = 5'(s);
     end
+    pick_hot = pick_bits & (~pick_bits + 32'd1);
   end
 
   assign pick_go = (fill_state == ISSUE_PICK) & |pick_any & (slot_count < 4'(AXI_MAX_READS));
@@ -102,20 +105,23 @@ module ouzel_fill (
   // ---------------------------------------------------------------------------
   // Address pipeline
   // ---------------------------------------------------------------------------
-  logic         fill_pick_lens;
-  logic [4:0]   fill_pick_set;
-  logic         fill_pick_prefetch;
-  logic [8:0]   fill_tx;
-  logic [8:0]   fill_ty;
-  logic [13:0]  fill_product_low;
-  logic [12:0]  fill_product_high;
-  logic [17:0]  fill_index;
-  logic [39:8]  fill_tile_base;
-  logic         fill_ar_valid;
-  logic         ar_done;
+  logic [3:0]      fill_pick_lens;
+  logic [4:0]      fill_pick_set;
+  logic [31:0]     fill_pick_hot;
+  logic            fill_pick_prefetch;
+  logic [3:0][8:0] fill_tiles_x;
+  logic [8:0]      fill_tx;
+  logic [8:0]      fill_ty;
+  logic [13:0]     fill_product_low;
+  logic [12:0]     fill_product_high;
+  logic [17:0]     fill_index;
+  logic [39:8]     fill_tile_base;
+  logic            fill_ar_valid;
+  logic            ar_done;
 
-  assign take     = {2{fill_state == ISSUE_TAKE}} & {fill_pick_lens, ~fill_pick_lens};
+  assign take     = {2{fill_state == ISSUE_TAKE}} & {fill_pick_lens[0], ~fill_pick_lens[0]};
   assign take_set = fill_pick_set;
+  assign take_hot = fill_pick_hot;
   assign ar_done  = fill_ar_valid & m_axi_arready;
 
   always_ff @(posedge clk) begin
@@ -146,24 +152,48 @@ module ouzel_fill (
     end
   end
 
+  // The lens of the pick is kept in four copies: the take and the slot, the
+  // tile coordinates, and the two halves of the base address.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (pick_go)
+      fill_pick_lens <= {4{pick_class[0]}};
+  end
+
   always_ff @(posedge clk) begin
     if (pick_go) begin
-      fill_pick_lens     <= pick_class[0];
       fill_pick_set      <= pick_set;
+      fill_pick_hot      <= pick_hot;
       fill_pick_prefetch <= pick_class[1];
     end
+  end
+
+  // One copy of the grid width per partial product. The copies lag the
+  // shadow configuration by a cycle, which is harmless because the first
+  // read of a frame is picked long after its start.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fill_tiles_x <= {4{cfg_tiles_x}};
+  end
+
+  logic [39:8] lens_base;
+
+  assign lens_base[39:24] = fill_pick_lens[3] ? cfg_lens_base[1][39:24] : cfg_lens_base[0][39:24];
+  assign lens_base[23:8]  = fill_pick_lens[2] ? cfg_lens_base[1][23:8] : cfg_lens_base[0][23:8];
+
+  always_ff @(posedge clk) begin
     if (fill_state == ISSUE_TAKE) begin
-      fill_tx <= take_tx[fill_pick_lens];
-      fill_ty <= take_ty[fill_pick_lens];
+      fill_tx <= take_tx[fill_pick_lens[1]];
+      fill_ty <= take_ty[fill_pick_lens[1]];
     end
     if (fill_state == ISSUE_MULTIPLY) begin
-      fill_product_low  <= 14'(fill_ty[4:0] * cfg_tiles_x);
-      fill_product_high <= 13'(fill_ty[8:5] * cfg_tiles_x);
+      fill_product_low  <= 14'(fill_ty[2:0] * fill_tiles_x[0]) + (14'(fill_ty[4:3] * fill_tiles_x[1]) << 3);
+      fill_product_high <= 13'(fill_ty[6:5] * fill_tiles_x[2]) + (13'(fill_ty[8:7] * fill_tiles_x[3]) << 2);
     end
     if (fill_state == ISSUE_INDEX)
       fill_index <= 18'(fill_product_low) + {fill_product_high, 5'd0} + 18'(fill_tx);
     if (fill_state == ISSUE_ADD)
-      fill_tile_base <= cfg_lens_base[fill_pick_lens] + 32'(fill_index);
+      fill_tile_base <= lens_base + 32'(fill_index);
   end
 
   assign m_axi_araddr  = {fill_tile_base, 8'h00};
@@ -184,7 +214,7 @@ module ouzel_fill (
   // ---------------------------------------------------------------------------
   logic [7:0][5:0] fill_slot;
   logic [2:0]      slot_write;
-  logic [2:0]      slot_read;
+  logic [1:0][2:0] slot_read;
   logic [5:0]      slot_head;
   logic [3:0]      fill_beat;
   logic            beat;
@@ -212,23 +242,34 @@ module ouzel_fill (
   logic [3:0] slot_count_up;
   logic [3:0] slot_count_down;
 
-  assign slot_head       = fill_slot[slot_read];
+  // the head is read through two copies of the read pointer, three bits each
+  logic [5:0] slot_upper;
+  logic [5:0] slot_lower;
+
+  assign slot_upper      = fill_slot[slot_read[1]];
+  assign slot_lower      = fill_slot[slot_read[0]];
+  assign slot_head       = {slot_upper[5:3], slot_lower[2:0]};
   assign beat            = fill_r_valid & (slot_count != 4'd0);
   assign slot_pop        = beat & (fill_beat == 4'd15);
   assign slot_count_up   = slot_count + 4'd1;
   assign slot_count_down = slot_count - 4'd1;
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n)
+      slot_read <= '0;
+    else if (slot_pop)
+      slot_read <= {slot_read[1] + 3'd1, slot_read[0] + 3'd1};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       slot_write <= 3'd0;
-      slot_read  <= 3'd0;
       slot_count <= 4'd0;
       fill_beat  <= 4'd0;
     end else begin
       if (ar_done)
         slot_write <= slot_write + 3'd1;
-      if (slot_pop)
-        slot_read <= slot_read + 3'd1;
       if (ar_done & ~slot_pop)
         slot_count <= slot_count_up;
       else if (slot_pop & ~ar_done)
@@ -240,7 +281,7 @@ module ouzel_fill (
 
   always_ff @(posedge clk) begin
     if (ar_done)
-      fill_slot[slot_write] <= {fill_pick_lens, fill_pick_set};
+      fill_slot[slot_write] <= {fill_pick_lens[0], fill_pick_set};
   end
 
   // ---------------------------------------------------------------------------
@@ -256,7 +297,7 @@ module ouzel_fill (
   logic              fill_n_lens;
   logic [7:0]        fill_n_addr;
   logic              fill_n_last;
-  logic              fill_w_word;
+  logic [15:0]       fill_w_word;
 
   assign announce = beat & fill_beat[1];
 
@@ -299,10 +340,16 @@ module ouzel_fill (
       fill_n_last <= fill_beat == 4'd15;
     end
     if (fill_n_valid) begin
-      fill_addr   <= fill_n_addr;
-      fill_last   <= fill_n_last;
-      fill_w_word <= fill_n_addr[0];
+      fill_addr <= fill_n_addr;
+      fill_last <= fill_n_last;
     end
+  end
+
+  // the word select is kept in one copy per 16 bits of each beat
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (fill_n_valid)
+      fill_w_word <= {16{fill_n_addr[0]}};
   end
 
   assign fill_write_next = fill_n_valid;
@@ -311,8 +358,10 @@ module ouzel_fill (
   logic [127:0] upper_beat;
   logic [127:0] lower_beat;
 
-  assign upper_beat = fill_w_word ? fill_buffer[1] : fill_buffer[0];
-  assign lower_beat = fill_w_word ? fill_buffer[3] : fill_buffer[2];
+  for (genvar k = 0; k < 8; k++) begin : g_word
+    assign upper_beat[16*k +: 16] = fill_w_word[k] ? fill_buffer[1][16*k +: 16] : fill_buffer[0][16*k +: 16];
+    assign lower_beat[16*k +: 16] = fill_w_word[8+k] ? fill_buffer[3][16*k +: 16] : fill_buffer[2][16*k +: 16];
+  end
   assign fill_wdata = {lower_beat[127:96], lower_beat[63:32],
                        lower_beat[95:64],  lower_beat[31:0],
                        upper_beat[127:96], upper_beat[63:32],

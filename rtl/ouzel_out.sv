@@ -5,6 +5,7 @@
 module ouzel_out (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        rst_data_n,
   input  logic        scan_en,
   input  logic        run,
 
@@ -91,6 +92,8 @@ module ouzel_out (
   logic        bypass;
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
+  logic [2:0]  write_pointer_next;
+  logic [2:0]  read_pointer_next;
   logic [3:0]  store_count;
   logic [3:0]  store_count_next;
   logic [3:0]  total_next;
@@ -113,18 +116,20 @@ module ouzel_out (
   assign stream_next      = ~stream_free | store_read | bypass;
   assign total_next       = store_count_next + 4'(stream_next);
 
+  assign write_pointer_next = !rst_sync_n ? 3'd0 : store_write ? advance(write_pointer) : write_pointer;
+  assign read_pointer_next  = !rst_sync_n ? 3'd0 : store_read ? advance(read_pointer) : read_pointer;
+
+  always_ff @(posedge clk) begin
+    write_pointer <= write_pointer_next;
+    read_pointer  <= read_pointer_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      write_pointer <= 3'd0;
-      read_pointer  <= 3'd0;
       store_count   <= 4'd0;
       out_high      <= 1'b0;
       ev_pixel      <= 1'b0;
     end else begin
-      if (store_write)
-        write_pointer <= advance(write_pointer);
-      if (store_read)
-        read_pointer <= advance(read_pointer);
       store_count <= store_count_next;
       out_high    <= total_next >= 4'(HIGH_WATER);
       ev_pixel    <= pop;
@@ -134,11 +139,34 @@ module ouzel_out (
   // ---------------------------------------------------------------------------
   // FIFO storage, last and first kept beside the pixel
   // ---------------------------------------------------------------------------
-  logic [31:0] store_word [STORE_DEPTH];
+  // Both pointers also drive one-hot copies, one for each half of the word,
+  // which steer the entry writes and the head read.
+  logic [31:0]                  store_word [STORE_DEPTH];
+  logic [31:0]                  store_head;
+  logic [1:0][STORE_DEPTH-1:0]  out_write_select;
+  logic [1:0][STORE_DEPTH-1:0]  out_read_select;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    out_write_select <= {2{STORE_DEPTH'(1) << write_pointer_next}};
+    out_read_select  <= {2{STORE_DEPTH'(1) << read_pointer_next}};
+  end
 
   always_ff @(posedge clk) begin
-    if (store_write)
-      store_word[write_pointer] <= {out_o_first, out_o_last, out_o_pixel};
+    for (int e = 0; e < STORE_DEPTH; e++) begin
+      if (store_write & out_write_select[0][e])
+        store_word[e][15:0] <= out_o_pixel[15:0];
+      if (store_write & out_write_select[1][e])
+        store_word[e][31:16] <= {out_o_first, out_o_last, out_o_pixel[29:16]};
+    end
+  end
+
+  always_comb begin
+    store_head = '0;
+    for (int e = 0; e < STORE_DEPTH; e++) begin
+      store_head[15:0]  = store_head[15:0] | (store_word[e][15:0] & {16{out_read_select[0][e]}});
+      store_head[31:16] = store_head[31:16] | (store_word[e][31:16] & {16{out_read_select[1][e]}});
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -151,22 +179,30 @@ module ouzel_out (
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       stream_valid <= 1'b0;
-      stream_pixel <= 30'd0;
       stream_last  <= 1'b0;
       stream_first <= 1'b0;
     end else if (store_read) begin
       stream_valid <= 1'b1;
-      stream_pixel <= store_word[read_pointer][29:0];
-      stream_last  <= store_word[read_pointer][30];
-      stream_first <= store_word[read_pointer][31];
+      stream_last  <= store_head[30];
+      stream_first <= store_head[31];
     end else if (bypass) begin
       stream_valid <= 1'b1;
-      stream_pixel <= out_o_pixel;
       stream_last  <= out_o_last;
       stream_first <= out_o_first;
     end else if (pop) begin
       stream_valid <= 1'b0;
     end
+  end
+
+  // the pixel is cleared by a reset copy of its own, which asserts with the
+  // unit reset
+  always_ff @(posedge clk) begin
+    if (!rst_data_n)
+      stream_pixel <= 30'd0;
+    else if (store_read)
+      stream_pixel <= store_head[29:0];
+    else if (bypass)
+      stream_pixel <= out_o_pixel;
   end
 
   assign pix_tdata  = {2'b00, stream_pixel};

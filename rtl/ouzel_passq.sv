@@ -68,11 +68,14 @@ module ouzel_passq (
   // ---------------------------------------------------------------------------
   // Queue state
   // ---------------------------------------------------------------------------
-  pixel_t [DEPTH-1:0] passq_entry;
-  logic   [2:0]       passq_read_pointer;
-  logic   [2:0]       passq_write_pointer;
-  logic   [3:0]       passq_count;
-  logic               passq_second;
+  // Entries are written and the stored head is read in three slices, each
+  // through its own one-hot copies of the write and read pointers.
+  localparam int ITEM_BITS  = $bits(pixel_t);
+  localparam int SLICES     = 3;
+  localparam int SLICE_BITS = (ITEM_BITS + SLICES - 1) / SLICES;
+
+  logic [3:0] passq_count;
+  logic       passq_second;
 
   // ---------------------------------------------------------------------------
   // Head and pass select
@@ -98,8 +101,50 @@ module ouzel_passq (
   assign arriving.last       = seam_w3_last;
   assign arriving.first      = seam_w3_first;
 
+  logic [SLICES*SLICE_BITS-1:0] arriving_bits;
+  logic [SLICES*SLICE_BITS-1:0] stored_bits;
+
+  assign arriving_bits = (SLICES*SLICE_BITS)'(arriving);
+
+  for (genvar g = 0; g < SLICES; g++) begin : g_slice
+    logic [DEPTH-1:0][SLICE_BITS-1:0] passq_entry;
+    logic [DEPTH-1:0]                 passq_read_select;
+    logic [DEPTH-1:0]                 passq_write_select;
+    logic [SLICE_BITS-1:0]            slice;
+
+    (* keep *)
+    always_ff @(posedge q_clk) begin
+      if (!rst_sync_n || frame_start) begin
+        passq_read_select  <= DEPTH'(1);
+        passq_write_select <= DEPTH'(1);
+      end else begin
+        if (pop & stored)
+          passq_read_select <= {passq_read_select[DEPTH-2:0], passq_read_select[DEPTH-1]};
+        if (push)
+          passq_write_select <= {passq_write_select[DEPTH-2:0], passq_write_select[DEPTH-1]};
+      end
+    end
+
+    always_ff @(posedge q_clk) begin
+      for (int e = 0; e < DEPTH; e++)
+        if (push & passq_write_select[e])
+          passq_entry[e] <= arriving_bits[SLICE_BITS*g +: SLICE_BITS];
+    end
+
+    always_comb begin
+      logic [SLICE_BITS-1:0] entry;
+      slice = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        entry = passq_entry[e];
+        slice = slice | (entry & {SLICE_BITS{passq_read_select[e]}});
+      end
+    end
+
+    assign stored_bits[SLICE_BITS*g +: SLICE_BITS] = slice;
+  end
+
   assign stored     = passq_count != 4'd0;
-  assign head       = stored ? passq_entry[passq_read_pointer] : arriving;
+  assign head       = stored ? pixel_t'(stored_bits[ITEM_BITS-1:0]) : arriving;
   assign head_valid = stored | seam_w3_valid;
   assign seam_pixel = ~head.lens0_only & ~head.lens1_only;
   assign pop        = head_valid & (~seam_pixel | passq_second);
@@ -119,20 +164,11 @@ module ouzel_passq (
   end
 
   always_ff @(posedge q_clk) begin
-    if (push)
-      passq_entry[passq_write_pointer] <= arriving;
-  end
-
-  always_ff @(posedge q_clk) begin
     if (!rst_sync_n || frame_start) begin
-      passq_read_pointer  <= 3'd0;
-      passq_write_pointer <= 3'd0;
       passq_count         <= 4'd0;
       passq_second        <= 1'b0;
       passq_credit        <= 1'b0;
     end else begin
-      passq_read_pointer  <= passq_read_pointer + 3'(pop & stored);
-      passq_write_pointer <= passq_write_pointer + 3'(push);
       passq_count         <= passq_count + 4'(push) - 4'(pop & stored);
       passq_second        <= head_valid & seam_pixel & ~passq_second;
       passq_credit        <= pop;

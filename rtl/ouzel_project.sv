@@ -64,6 +64,15 @@ module ouzel_project #(
     return lens ? cfg_coef[1][k] : cfg_coef[0][k];
   endfunction
 
+  // the same from two copies of the lens bit, one for each half of the word
+  function automatic logic [19:0] coef_halves(input logic [1:0] lens, input int k);
+    logic [19:0] upper;
+    logic [19:0] lower;
+    upper = coef_of(lens[1], k);
+    lower = coef_of(lens[0], k);
+    return {upper[19:10], lower[9:0]};
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Stage clocks, one per Horner step and one for X1 and X2
   // ---------------------------------------------------------------------------
@@ -108,6 +117,7 @@ module ouzel_project #(
 
   logic         project_p1_valid;
   pass_t        project_p1_pass;
+  logic [1:0]   project_p1_coef_lens;
   logic [W-1:0] project_p1_sum;
   logic [W-1:0] project_p1_carry;
   logic         project_p2_valid;
@@ -130,6 +140,12 @@ module ouzel_project #(
       project_p1_valid <= passq_q_valid;
   end
 
+  // kept copies of the lens bit for the two halves of the coefficient
+  (* keep *)
+  always_ff @(posedge step_clk[1]) begin
+    project_p1_coef_lens <= {2{q_pass.lens}};
+  end
+
   always_ff @(posedge step_clk[1]) begin
     project_p1_pass  <= q_pass;
     project_p1_sum   <= p1_sum_next;
@@ -139,7 +155,7 @@ module ouzel_project #(
   ouzel_horner_round u_p2 (
     .sum   (project_p1_sum),
     .carry (project_p1_carry),
-    .coef  (coef_of(project_p1_pass.lens, STEPS - 1)),
+    .coef  (coef_halves(project_p1_coef_lens, STEPS - 1)),
     .acc   (p2_acc_next)
   );
 
@@ -152,7 +168,13 @@ module ouzel_project #(
 
   always_ff @(posedge step_clk[1]) begin
     project_p2_pass <= project_p1_pass;
-    project_p2_acc  <= p2_acc_next;
+  end
+
+  // Each accumulator is kept under its stage name, so that the last one is
+  // never merged into its copy for X1.
+  (* keep *)
+  always_ff @(posedge step_clk[1]) begin
+    project_p2_acc <= p2_acc_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -164,6 +186,7 @@ module ouzel_project #(
 
   logic         project_p3_valid;
   pass_t        project_p3_pass;
+  logic [1:0]   project_p3_coef_lens;
   logic [W-1:0] project_p3_sum;
   logic [W-1:0] project_p3_carry;
   logic         project_p4_valid;
@@ -186,6 +209,11 @@ module ouzel_project #(
       project_p3_valid <= project_p2_valid;
   end
 
+  (* keep *)
+  always_ff @(posedge step_clk[2]) begin
+    project_p3_coef_lens <= {2{project_p2_pass.lens}};
+  end
+
   always_ff @(posedge step_clk[2]) begin
     project_p3_pass  <= project_p2_pass;
     project_p3_sum   <= p3_sum_next;
@@ -195,7 +223,7 @@ module ouzel_project #(
   ouzel_horner_round u_p4 (
     .sum   (project_p3_sum),
     .carry (project_p3_carry),
-    .coef  (coef_of(project_p3_pass.lens, STEPS - 2)),
+    .coef  (coef_halves(project_p3_coef_lens, STEPS - 2)),
     .acc   (p4_acc_next)
   );
 
@@ -208,7 +236,11 @@ module ouzel_project #(
 
   always_ff @(posedge step_clk[2]) begin
     project_p4_pass <= project_p3_pass;
-    project_p4_acc  <= p4_acc_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge step_clk[2]) begin
+    project_p4_acc <= p4_acc_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -220,6 +252,7 @@ module ouzel_project #(
 
   logic         project_p5_valid;
   pass_t        project_p5_pass;
+  logic [1:0]   project_p5_coef_lens;
   logic [W-1:0] project_p5_sum;
   logic [W-1:0] project_p5_carry;
   logic         project_p6_valid;
@@ -242,6 +275,11 @@ module ouzel_project #(
       project_p5_valid <= project_p4_valid;
   end
 
+  (* keep *)
+  always_ff @(posedge step_clk[3]) begin
+    project_p5_coef_lens <= {2{project_p4_pass.lens}};
+  end
+
   always_ff @(posedge step_clk[3]) begin
     project_p5_pass  <= project_p4_pass;
     project_p5_sum   <= p5_sum_next;
@@ -251,7 +289,7 @@ module ouzel_project #(
   ouzel_horner_round u_p6 (
     .sum   (project_p5_sum),
     .carry (project_p5_carry),
-    .coef  (coef_of(project_p5_pass.lens, STEPS - 3)),
+    .coef  (coef_halves(project_p5_coef_lens, STEPS - 3)),
     .acc   (p6_acc_next)
   );
 
@@ -264,20 +302,28 @@ module ouzel_project #(
 
   always_ff @(posedge step_clk[3]) begin
     project_p6_pass <= project_p5_pass;
-    project_p6_acc  <= p6_acc_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge step_clk[3]) begin
+    project_p6_acc <= p6_acc_next;
   end
 
   // ---------------------------------------------------------------------------
   // Later steps, present for five and six terms
   // ---------------------------------------------------------------------------
-  logic  final_valid;
-  pass_t final_pass;
-  logic  [19:0] final_acc;
+  logic        final_valid;
+  pass_t       final_pass;
+  logic [19:0] final_acc;
+  pass_t       final_pass_in;
+  logic [19:0] final_acc_next;
 
   if (STEPS == 3) begin : last_p6
-    assign final_valid = project_p6_valid;
-    assign final_pass  = project_p6_pass;
-    assign final_acc   = project_p6_acc;
+    assign final_valid    = project_p6_valid;
+    assign final_pass     = project_p6_pass;
+    assign final_acc      = project_p6_acc;
+    assign final_pass_in  = project_p5_pass;
+    assign final_acc_next = p6_acc_next;
   end
 
   if (STEPS >= 4) begin : step4
@@ -287,6 +333,7 @@ module ouzel_project #(
 
     logic         project_p7_valid;
     pass_t        project_p7_pass;
+    logic [1:0]   project_p7_coef_lens;
     logic [W-1:0] project_p7_sum;
     logic [W-1:0] project_p7_carry;
     logic         project_p8_valid;
@@ -309,6 +356,11 @@ module ouzel_project #(
         project_p7_valid <= project_p6_valid;
     end
 
+    (* keep *)
+    always_ff @(posedge step_clk[4]) begin
+      project_p7_coef_lens <= {2{project_p6_pass.lens}};
+    end
+
     always_ff @(posedge step_clk[4]) begin
       project_p7_pass  <= project_p6_pass;
       project_p7_sum   <= p7_sum_next;
@@ -318,7 +370,7 @@ module ouzel_project #(
     ouzel_horner_round u_p8 (
       .sum   (project_p7_sum),
       .carry (project_p7_carry),
-      .coef  (coef_of(project_p7_pass.lens, STEPS - 4)),
+      .coef  (coef_halves(project_p7_coef_lens, STEPS - 4)),
       .acc   (p8_acc_next)
     );
 
@@ -331,14 +383,20 @@ module ouzel_project #(
 
     always_ff @(posedge step_clk[4]) begin
       project_p8_pass <= project_p7_pass;
-      project_p8_acc  <= p8_acc_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge step_clk[4]) begin
+      project_p8_acc <= p8_acc_next;
     end
   end
 
   if (STEPS == 4) begin : last_p8
-    assign final_valid = step4.project_p8_valid;
-    assign final_pass  = step4.project_p8_pass;
-    assign final_acc   = step4.project_p8_acc;
+    assign final_valid    = step4.project_p8_valid;
+    assign final_pass     = step4.project_p8_pass;
+    assign final_acc      = step4.project_p8_acc;
+    assign final_pass_in  = step4.project_p7_pass;
+    assign final_acc_next = step4.p8_acc_next;
   end
 
   if (STEPS >= 5) begin : step5
@@ -348,6 +406,7 @@ module ouzel_project #(
 
     logic         project_p9_valid;
     pass_t        project_p9_pass;
+    logic [1:0]   project_p9_coef_lens;
     logic [W-1:0] project_p9_sum;
     logic [W-1:0] project_p9_carry;
     logic         project_p10_valid;
@@ -370,6 +429,11 @@ module ouzel_project #(
         project_p9_valid <= step4.project_p8_valid;
     end
 
+    (* keep *)
+    always_ff @(posedge step_clk[5]) begin
+      project_p9_coef_lens <= {2{step4.project_p8_pass.lens}};
+    end
+
     always_ff @(posedge step_clk[5]) begin
       project_p9_pass  <= step4.project_p8_pass;
       project_p9_sum   <= p9_sum_next;
@@ -379,7 +443,7 @@ module ouzel_project #(
     ouzel_horner_round u_p10 (
       .sum   (project_p9_sum),
       .carry (project_p9_carry),
-      .coef  (coef_of(project_p9_pass.lens, STEPS - 5)),
+      .coef  (coef_halves(project_p9_coef_lens, STEPS - 5)),
       .acc   (p10_acc_next)
     );
 
@@ -392,12 +456,72 @@ module ouzel_project #(
 
     always_ff @(posedge step_clk[5]) begin
       project_p10_pass <= project_p9_pass;
-      project_p10_acc  <= p10_acc_next;
     end
 
-    assign final_valid = project_p10_valid;
-    assign final_pass  = project_p10_pass;
-    assign final_acc   = project_p10_acc;
+    (* keep *)
+    always_ff @(posedge step_clk[5]) begin
+      project_p10_acc <= p10_acc_next;
+    end
+
+    assign final_valid    = project_p10_valid;
+    assign final_pass     = project_p10_pass;
+    assign final_acc      = project_p10_acc;
+    assign final_pass_in  = project_p9_pass;
+    assign final_acc_next = p10_acc_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // X1 operands, registered beside the last accumulator
+  // ---------------------------------------------------------------------------
+  // y' and z' enter X1 as Booth digits. The row tree takes its own kept
+  // copies of the accumulator, one for each half of its rows, and of the
+  // lens bit, one for each quarter of its centre, so that no register
+  // steers more than part of one offset tree.
+  logic [7:0] y_neg;
+  logic [7:0] y_one;
+  logic [7:0] y_two;
+  logic [7:0] z_neg;
+  logic [7:0] z_one;
+  logic [7:0] z_two;
+
+  ouzel_booth_enc #(.WIDTH(16)) u_y_digits (
+    .multiplier (final_pass_in.y),
+    .invert     (1'b0),
+    .neg        (y_neg),
+    .one        (y_one),
+    .two        (y_two)
+  );
+
+  ouzel_booth_enc #(.WIDTH(16)) u_z_digits (
+    .multiplier (final_pass_in.z),
+    .invert     (1'b1),
+    .neg        (z_neg),
+    .one        (z_one),
+    .two        (z_two)
+  );
+
+  logic [1:0][19:0] project_final_acc_row;
+  logic [3:0]       project_final_lens_row;
+  logic [7:0]       project_final_y_neg;
+  logic [7:0]       project_final_y_one;
+  logic [7:0]       project_final_y_two;
+  logic [7:0]       project_final_z_neg;
+  logic [7:0]       project_final_z_one;
+  logic [7:0]       project_final_z_two;
+
+  (* keep *)
+  always_ff @(posedge step_clk[STEPS]) begin
+    project_final_acc_row  <= {2{final_acc_next}};
+    project_final_lens_row <= {4{final_pass_in.lens}};
+  end
+
+  always_ff @(posedge step_clk[STEPS]) begin
+    project_final_y_neg <= y_neg;
+    project_final_y_one <= y_one;
+    project_final_y_two <= y_two;
+    project_final_z_neg <= z_neg;
+    project_final_z_one <= z_one;
+    project_final_z_two <= z_two;
   end
 
   // ---------------------------------------------------------------------------
@@ -411,20 +535,31 @@ module ouzel_project #(
   // sx = CX + floor((P y' + 2^17) / 2^18), and the row form
   // CY - floor((P z' + 2^17) / 2^18) = floor((CY 2^18 - P z' + 2^17 - 1) / 2^18).
   ouzel_project_offset u_x1_column (
-    .poly   (final_acc),
-    .factor (final_pass.y),
-    .invert (1'b0),
+    .poly   ({2{final_acc}}),
+    .neg    (project_final_y_neg),
+    .one    (project_final_y_one),
+    .two    (project_final_y_two),
     .centre (final_pass.lens ? cfg_centre_x[1] : cfg_centre_x[0]),
     .bias   (18'h20000),
     .sum    (x1_column_sum_next),
     .carry  (x1_column_carry_next)
   );
 
+  logic [16:0] row_centre;
+
+  for (genvar q = 0; q < 4; q++) begin : g_row_centre
+    localparam int LOW  = (q == 0) ? 0 : 5 + 4 * (q - 1);
+    localparam int BITS = (q == 0) ? 5 : 4;
+    assign row_centre[LOW +: BITS] = project_final_lens_row[q] ? cfg_centre_y[1][LOW +: BITS]
+                                                               : cfg_centre_y[0][LOW +: BITS];
+  end
+
   ouzel_project_offset u_x1_row (
-    .poly   (final_acc),
-    .factor (final_pass.z),
-    .invert (1'b1),
-    .centre (final_pass.lens ? cfg_centre_y[1] : cfg_centre_y[0]),
+    .poly   (project_final_acc_row),
+    .neg    (project_final_z_neg),
+    .one    (project_final_z_one),
+    .two    (project_final_z_two),
+    .centre (row_centre),
     .bias   (18'h1ffff),
     .sum    (x1_row_sum_next),
     .carry  (x1_row_carry_next)

@@ -56,6 +56,27 @@ module ouzel_regs_apb
   localparam logic [1:0] REQ_SEAM_WRITE = 2'd3;
 
   // ---------------------------------------------------------------------------
+  // Reset copies
+  // ---------------------------------------------------------------------------
+  // One level of kept copies below the synchronizer, one for each group of
+  // configuration registers. The transfer and request state stays on the
+  // synchronizer output itself, so that the APB domain still leaves reset on
+  // the second apb_clk edge for an access that starts right after it. Its
+  // reset merges with the end of a transfer, so it takes only a few sinks.
+  localparam int RESET_CONFIG  = 0;
+  localparam int CONFIG_GROUPS = 7 + N;
+  localparam int RESET_COPIES  = CONFIG_GROUPS;
+
+  logic [RESET_COPIES-1:0] reset_copy_n;
+
+  for (genvar k = 0; k < RESET_COPIES; k++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge apb_clk) begin
+      reset_copy_n[k] <= apb_rst_sync_n;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Synchronizers from the core
   // ---------------------------------------------------------------------------
   logic ack_sync;
@@ -308,19 +329,9 @@ module ouzel_regs_apb
   assign write_mask   = {{8{apb_pstrb[3]}}, {8{apb_pstrb[2]}}, {8{apb_pstrb[1]}}, {8{apb_pstrb[0]}}};
   assign write_word   = (local_rdata & ~write_mask) | (apb_pwdata & write_mask);
 
+  // each group is cleared by its own reset copy
   always_ff @(posedge apb_clk) begin
-    if (!apb_rst_sync_n) begin
-      reg_out_strips   <= '0;
-      reg_out_rows     <= '0;
-      reg_phase_origin <= '0;
-      reg_phase_step   <= '0;
-      reg_tiles_x      <= '0;
-      reg_tiles_y      <= '0;
-      reg_lens_base    <= '0;
-      reg_centre_x     <= '0;
-      reg_centre_y     <= '0;
-      reg_coef         <= '0;
-    end else if (config_write) begin
+    if (config_write) begin
       case (apb_paddr)
         ADDR_OUT_STRIPS:     reg_out_strips           <= write_word[8:0];
         ADDR_OUT_ROWS:       reg_out_rows             <= write_word[11:0];
@@ -347,6 +358,31 @@ module ouzel_regs_apb
           end
         end
       endcase
+    end
+
+    if (!reset_copy_n[RESET_CONFIG]) begin
+      reg_out_strips <= '0;
+      reg_out_rows   <= '0;
+      reg_tiles_x    <= '0;
+      reg_tiles_y    <= '0;
+    end
+    if (!reset_copy_n[RESET_CONFIG + 1])
+      reg_phase_origin <= '0;
+    if (!reset_copy_n[RESET_CONFIG + 2])
+      reg_phase_step <= '0;
+    if (!reset_copy_n[RESET_CONFIG + 3])
+      reg_lens_base[0] <= '0;
+    if (!reset_copy_n[RESET_CONFIG + 4])
+      reg_lens_base[1] <= '0;
+    if (!reset_copy_n[RESET_CONFIG + 5])
+      reg_centre_x <= '0;
+    if (!reset_copy_n[RESET_CONFIG + 6])
+      reg_centre_y <= '0;
+    for (int k = 0; k < N; k++) begin
+      if (!reset_copy_n[RESET_CONFIG + 7 + k]) begin
+        reg_coef[0][k] <= '0;
+        reg_coef[1][k] <= '0;
+      end
     end
   end
 

@@ -99,6 +99,27 @@ module ouzel_regs_core
   logic        desc_error;
   logic [31:0] read_value;
 
+  // ---------------------------------------------------------------------------
+  // Reset copies
+  // ---------------------------------------------------------------------------
+  // One level of kept copies below the synchronizer, like those of the other
+  // units: three for the control and one for each group of the shadow.
+  localparam int RESET_REQUEST = 0;
+  localparam int RESET_PAYLOAD = 1;
+  localparam int RESET_FRAME   = 2;
+  localparam int RESET_SHADOW  = 3;
+  localparam int SHADOW_GROUPS = 7 + N;
+  localparam int RESET_COPIES  = RESET_SHADOW + SHADOW_GROUPS;
+
+  logic [RESET_COPIES-1:0] reset_copy_n;
+
+  for (genvar k = 0; k < RESET_COPIES; k++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_copy_n[k] <= rst_sync_n;
+    end
+  end
+
   ouzel_sync2 u_sync_req (
     .clk (clk),
     .d   (apb_req),
@@ -111,13 +132,12 @@ module ouzel_regs_core
   assign accept_start = accept & (apb_req_kind == REQ_START);
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!reset_copy_n[RESET_REQUEST]) begin
       req_armed  <= 1'b0;
       req_active <= 1'b0;
       req_step   <= 1'b0;
       req_kind   <= REQ_START;
       req_index  <= 8'd0;
-      req_wdata  <= 32'd0;
       tbl_write  <= 1'b0;
       tbl_access <= 1'b0;
       core_ack   <= 1'b0;
@@ -134,7 +154,6 @@ module ouzel_regs_core
         req_step   <= 1'b0;
         req_kind   <= apb_req_kind;
         req_index  <= apb_req_index;
-        req_wdata  <= apb_req_wdata;
         tbl_write  <= apb_req_kind == REQ_SEAM_WRITE;
         tbl_access <= apb_req_kind[1] & ~frame_busy;
       end else if (req_active & ~req_kind[1]) begin
@@ -149,6 +168,13 @@ module ouzel_regs_core
         core_ack   <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_copy_n[RESET_PAYLOAD])
+      req_wdata <= 32'd0;
+    else if (accept)
+      req_wdata <= apb_req_wdata;
   end
 
   // The answer has no reset, so that an acknowledge already on its way when
@@ -168,7 +194,7 @@ module ouzel_regs_core
   // BUSY rises here before the start acknowledge, and is held while that
   // acknowledge is high, so the APB side never sees a gap between the two.
   always_ff @(posedge clk) begin
-    if (!rst_sync_n)
+    if (!reset_copy_n[RESET_REQUEST])
       core_busy <= 1'b0;
     else
       core_busy <= accept_start
@@ -180,7 +206,7 @@ module ouzel_regs_core
   // Shadow configuration
   // ---------------------------------------------------------------------------
 
-  assign shadow_enable = accept_start | ~rst_sync_n;
+  assign shadow_enable = accept_start | ~reset_copy_n[RESET_SHADOW];
 
   ouzel_clock_gate u_shadow_gate (
     .clk     (clk),
@@ -189,29 +215,42 @@ module ouzel_regs_core
     .gclk    (shadow_clk)
   );
 
+  // each group is cleared by its own reset copy
   always_ff @(posedge shadow_clk) begin
-    if (!rst_sync_n) begin
-      cfg_out_strips   <= '0;
-      cfg_out_rows     <= '0;
+    cfg_out_strips   <= reg_out_strips;
+    cfg_out_rows     <= reg_out_rows;
+    cfg_phase_origin <= reg_phase_origin;
+    cfg_phase_step   <= reg_phase_step;
+    cfg_tiles_x      <= reg_tiles_x;
+    cfg_tiles_y      <= reg_tiles_y;
+    cfg_lens_base    <= reg_lens_base;
+    cfg_centre_x     <= reg_centre_x;
+    cfg_centre_y     <= reg_centre_y;
+    cfg_coef         <= reg_coef;
+
+    if (!reset_copy_n[RESET_SHADOW]) begin
+      cfg_out_strips <= '0;
+      cfg_out_rows   <= '0;
+      cfg_tiles_x    <= '0;
+      cfg_tiles_y    <= '0;
+    end
+    if (!reset_copy_n[RESET_SHADOW + 1])
       cfg_phase_origin <= '0;
-      cfg_phase_step   <= '0;
-      cfg_tiles_x      <= '0;
-      cfg_tiles_y      <= '0;
-      cfg_lens_base    <= '0;
-      cfg_centre_x     <= '0;
-      cfg_centre_y     <= '0;
-      cfg_coef         <= '0;
-    end else begin
-      cfg_out_strips   <= reg_out_strips;
-      cfg_out_rows     <= reg_out_rows;
-      cfg_phase_origin <= reg_phase_origin;
-      cfg_phase_step   <= reg_phase_step;
-      cfg_tiles_x      <= reg_tiles_x;
-      cfg_tiles_y      <= reg_tiles_y;
-      cfg_lens_base    <= reg_lens_base;
-      cfg_centre_x     <= reg_centre_x;
-      cfg_centre_y     <= reg_centre_y;
-      cfg_coef         <= reg_coef;
+    if (!reset_copy_n[RESET_SHADOW + 2])
+      cfg_phase_step <= '0;
+    if (!reset_copy_n[RESET_SHADOW + 3])
+      cfg_lens_base[0] <= '0;
+    if (!reset_copy_n[RESET_SHADOW + 4])
+      cfg_lens_base[1] <= '0;
+    if (!reset_copy_n[RESET_SHADOW + 5])
+      cfg_centre_x <= '0;
+    if (!reset_copy_n[RESET_SHADOW + 6])
+      cfg_centre_y <= '0;
+    for (int k = 0; k < N; k++) begin
+      if (!reset_copy_n[RESET_SHADOW + 7 + k]) begin
+        cfg_coef[0][k] <= '0;
+        cfg_coef[1][k] <= '0;
+      end
     end
   end
 
@@ -227,7 +266,7 @@ module ouzel_regs_core
   assign row_at_end      = frame_row == frame_rows_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!reset_copy_n[RESET_FRAME]) begin
       frame_start     <= 1'b0;
       frame_busy      <= 1'b0;
       frame_reached   <= 1'b0;
@@ -241,7 +280,7 @@ module ouzel_regs_core
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!reset_copy_n[RESET_FRAME]) begin
       frame_column <= 4'd0;
       frame_row    <= 12'd0;
       frame_strip  <= 9'd0;
@@ -270,7 +309,7 @@ module ouzel_regs_core
   // in two halves, and the upper half steps on a registered flag that the
   // lower half is all ones, to keep the carry chain to 16 bits.
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!reset_copy_n[RESET_FRAME]) begin
       count_event <= '0;
     end else begin
       count_event[COUNTER_PIXEL]    <= frame_busy & ev_pixel;
@@ -285,7 +324,7 @@ module ouzel_regs_core
 
   for (genvar k = 0; k < COUNTER_COUNT; k++) begin : g_counter
     always_ff @(posedge clk) begin
-      if (!rst_sync_n) begin
+      if (!reset_copy_n[RESET_FRAME]) begin
         count[k]          <= 32'd0;
         count_low_full[k] <= 1'b0;
       end else if (accept_start) begin
@@ -301,7 +340,7 @@ module ouzel_regs_core
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!reset_copy_n[RESET_FRAME]) begin
       axi_error  <= 1'b0;
       desc_error <= 1'b0;
     end else if (accept_start) begin
@@ -315,12 +354,21 @@ module ouzel_regs_core
     end
   end
 
-  // one word, taken in a single cycle
+  // One word, taken in a single cycle. The word is picked by a one-hot copy
+  // of the index, because the index itself also addresses the seam table.
+  logic [7:0] req_read_select;
+
+  always_ff @(posedge clk) begin
+    if (!reset_copy_n[RESET_REQUEST])
+      req_read_select <= 8'd0;
+    else if (accept)
+      req_read_select <= 8'd1 << apb_req_index[2:0];
+  end
+
   always_comb begin
-    if (req_index[2:0] == 3'd7)
-      read_value = {30'd0, desc_error, axi_error};
-    else
-      read_value = count[req_index[2:0]];
+    read_value = {30'd0, desc_error, axi_error} & {32{req_read_select[7]}};
+    for (int k = 0; k < COUNTER_COUNT; k++)
+      read_value = read_value | (count[k] & {32{req_read_select[k]}});
   end
 
 endmodule

@@ -3,33 +3,33 @@
 // ============================================================================
 
 module ouzel_rotate (
-  input  logic         clk,
-  input  logic         rst_sync_n,
-  input  logic         scan_en,
-  input  logic [1:0]   run,
+  input  logic             clk,
+  input  logic             rst_sync_n,
+  input  logic             scan_en,
+  input  logic [1:0]       run,
 
   // row start from issue, vectors from the head of the descriptor FIFO
-  input  logic         issue_pop,
-  input  logic         issue_load_parity,
-  input  logic [143:0] desc_head_vectors,
+  input  logic             issue_pop,
+  input  logic             issue_load_parity,
+  input  logic [143:0]     desc_head_vectors,
 
-  // from I3
-  input  logic         sine_i3_valid,
-  input  logic [14:0]  sine_i3_sin,
-  input  logic         sine_i3_sin_neg,
-  input  logic [14:0]  sine_i3_cos,
-  input  logic         sine_i3_cos_neg,
-  input  logic [8:0]   sine_i3_parity,
-  input  logic         sine_i3_last,
-  input  logic         sine_i3_first,
+  // from I3, sine and cosine in one copy per component
+  input  logic             sine_i3_valid,
+  input  logic [2:0][14:0] sine_i3_sin,
+  input  logic             sine_i3_sin_neg,
+  input  logic [2:0][14:0] sine_i3_cos,
+  input  logic             sine_i3_cos_neg,
+  input  logic [14:0]      sine_i3_parity,
+  input  logic             sine_i3_last,
+  input  logic             sine_i3_first,
 
   // R2 registers, the rotated vector
-  output logic         rotate_r2_valid,
-  output logic [15:0]  rotate_r2_vx,
-  output logic [15:0]  rotate_r2_vy,
-  output logic [15:0]  rotate_r2_vz,
-  output logic         rotate_r2_last,
-  output logic         rotate_r2_first
+  output logic             rotate_r2_valid,
+  output logic [15:0]      rotate_r2_vx,
+  output logic [15:0]      rotate_r2_vy,
+  output logic [15:0]      rotate_r2_vz,
+  output logic             rotate_r2_last,
+  output logic             rotate_r2_first
 );
 
   localparam int W = 33;
@@ -100,7 +100,8 @@ module ouzel_rotate (
   end
 
   // ---------------------------------------------------------------------------
-  // Entry select, one parity copy per component
+  // Entry select, parity copies 2k and 2k+1 for the low and high digits of A
+  // and B component k, and copy 12+k for C component k
   // ---------------------------------------------------------------------------
   logic [5:0][7:0]  digit_neg;
   logic [5:0][7:0]  digit_one;
@@ -111,14 +112,21 @@ module ouzel_rotate (
     logic sign;
 
     // cos L multiplies A, sin L multiplies B
-    assign sign         = (k < 3) ? sine_i3_cos_neg : sine_i3_sin_neg;
-    assign digit_neg[k] = (sine_i3_parity[k] ? rotate_desc_odd_neg[k] : rotate_desc_even_neg[k]) ^ {8{sign}};
-    assign digit_one[k] = sine_i3_parity[k] ? rotate_desc_odd_one[k] : rotate_desc_even_one[k];
-    assign digit_two[k] = sine_i3_parity[k] ? rotate_desc_odd_two[k] : rotate_desc_even_two[k];
+    assign sign = (k < 3) ? sine_i3_cos_neg : sine_i3_sin_neg;
+
+    for (genvar h = 0; h < 2; h++) begin : half
+      logic odd;
+
+      assign odd = sine_i3_parity[2*k+h];
+
+      assign digit_neg[k][4*h +: 4] = (odd ? rotate_desc_odd_neg[k][4*h +: 4] : rotate_desc_even_neg[k][4*h +: 4]) ^ {4{sign}};
+      assign digit_one[k][4*h +: 4] = odd ? rotate_desc_odd_one[k][4*h +: 4] : rotate_desc_even_one[k][4*h +: 4];
+      assign digit_two[k][4*h +: 4] = odd ? rotate_desc_odd_two[k][4*h +: 4] : rotate_desc_even_two[k][4*h +: 4];
+    end
   end
 
   for (genvar k = 0; k < 3; k++) begin : pick_offset
-    assign offset[k] = sine_i3_parity[6+k] ? rotate_desc_odd_c[k] : rotate_desc_even_c[k];
+    assign offset[k] = sine_i3_parity[12+k] ? rotate_desc_odd_c[k] : rotate_desc_even_c[k];
   end
 
   // ---------------------------------------------------------------------------
@@ -137,7 +145,7 @@ module ouzel_rotate (
     logic [17:0][W-1:0] rows;
 
     ouzel_booth_pp #(.XW(16), .DIGITS(8), .W(W)) u_rows_a (
-      .multiplicand ({1'b0, sine_i3_cos}),
+      .multiplicand ({1'b0, sine_i3_cos[c]}),
       .neg          (digit_neg[c]),
       .one          (digit_one[c]),
       .two          (digit_two[c]),
@@ -146,7 +154,7 @@ module ouzel_rotate (
     );
 
     ouzel_booth_pp #(.XW(16), .DIGITS(8), .W(W)) u_rows_b (
-      .multiplicand ({1'b0, sine_i3_sin}),
+      .multiplicand ({1'b0, sine_i3_sin[c]}),
       .neg          (digit_neg[3+c]),
       .one          (digit_one[3+c]),
       .two          (digit_two[3+c]),

@@ -117,31 +117,54 @@ module ouzel_seam (
   // ---------------------------------------------------------------------------
   // The macro output is taken only in the cycle after a pixel read, whatever
   // the hold, and kept aside for W2. A held W1 item takes the kept word later,
-  // because the macro output is undefined after a cycle with ce low.
-  logic        seam_w1_fresh;
+  // because the macro output is undefined after a cycle with ce low. The flag
+  // is kept in one copy per byte of the word.
+  logic [3:0]  seam_w1_fresh;
   logic [31:0] seam_w1_word;
   logic [31:0] word;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_sync_n)
-      seam_w1_fresh <= 1'b0;
+      seam_w1_fresh <= 4'd0;
     else
-      seam_w1_fresh <= pixel_read & ~tbl_access;
+      seam_w1_fresh <= {4{pixel_read & ~tbl_access}};
   end
 
-  always_ff @(posedge clk) begin
-    if (seam_w1_fresh)
-      seam_w1_word <= ram_rdata;
+  for (genvar g = 0; g < 4; g++) begin : g_word
+    always_ff @(posedge clk) begin
+      if (seam_w1_fresh[g])
+        seam_w1_word[8*g +: 8] <= ram_rdata[8*g +: 8];
+    end
+
+    assign word[8*g +: 8] = seam_w1_fresh[g] ? ram_rdata[8*g +: 8] : seam_w1_word[8*g +: 8];
   end
 
-  assign word = seam_w1_fresh ? ram_rdata : seam_w1_word;
+  // ---------------------------------------------------------------------------
+  // W2: d = v.x - offset, and the Booth digits of the reciprocal
+  // ---------------------------------------------------------------------------
+  // The reciprocal is encoded here, beside the subtraction, so that W3 starts
+  // from registered digits and d is only the multiplicand. The digits are
+  // those of the reciprocal read as signed, and its top bit adds a row of
+  // d * 2^16 in W3.
+  logic [7:0] recip_neg;
+  logic [7:0] recip_one;
+  logic [7:0] recip_two;
 
-  // ---------------------------------------------------------------------------
-  // W2: d = v.x - offset
-  // ---------------------------------------------------------------------------
+  ouzel_booth_enc #(.WIDTH(16)) u_digits (
+    .multiplier (word[31:16]),
+    .invert     (1'b0),
+    .neg        (recip_neg),
+    .one        (recip_one),
+    .two        (recip_two)
+  );
+
   logic        seam_w2_valid;
   logic [16:0] seam_w2_distance;
-  logic [15:0] seam_w2_recip;
+  logic [7:0]  seam_w2_recip_neg;
+  logic [7:0]  seam_w2_recip_one;
+  logic [7:0]  seam_w2_recip_two;
+  logic [2:0]  seam_w2_recip_top;
   logic [15:0] seam_w2_vx;
   logic [15:0] seam_w2_vy;
   logic [15:0] seam_w2_vz;
@@ -156,50 +179,60 @@ module ouzel_seam (
   end
 
   always_ff @(posedge w2_clk) begin
-    seam_w2_distance <= {seam_w1_vx[15], seam_w1_vx} - {word[15], word[15:0]};
-    seam_w2_recip    <= word[31:16];
-    seam_w2_vx       <= seam_w1_vx;
-    seam_w2_vy       <= seam_w1_vy;
-    seam_w2_vz       <= seam_w1_vz;
-    seam_w2_last     <= seam_w1_last;
-    seam_w2_first    <= seam_w1_first;
+    seam_w2_distance  <= {seam_w1_vx[15], seam_w1_vx} - {word[15], word[15:0]};
+    seam_w2_recip_neg <= recip_neg;
+    seam_w2_recip_one <= recip_one;
+    seam_w2_recip_two <= recip_two;
+    seam_w2_vx        <= seam_w1_vx;
+    seam_w2_vy        <= seam_w1_vy;
+    seam_w2_vz        <= seam_w1_vz;
+    seam_w2_last      <= seam_w1_last;
+    seam_w2_first     <= seam_w1_first;
+  end
+
+  // the top bit in one kept copy per six bits of its row
+  (* keep *)
+  always_ff @(posedge w2_clk) begin
+    seam_w2_recip_top <= {3{word[31]}};
   end
 
   // ---------------------------------------------------------------------------
   // W3: d * recip + 2^14 + 128 * 2^15 to carry-save
   // ---------------------------------------------------------------------------
   // The 128 of the weight rides in the tree, so the top bits give 128 + t.
-  logic [8:0]         neg;
-  logic [8:0]         one;
-  logic [8:0]         two;
-  logic [8:0][W-1:0]  product_rows;
+  logic [7:0][W-1:0]  product_rows;
   logic               last_digit;
+  logic [17:0]        distance_wide;
+  logic [17:0]        top_field;
+  logic [W-1:0]       top_row;
   logic [W-1:0]       bias_row;
   logic [W-1:0]       sum_next;
   logic [W-1:0]       carry_next;
 
-  ouzel_booth_enc #(.WIDTH(18)) u_digits (
-    .multiplier ({seam_w2_distance[16], seam_w2_distance}),
-    .invert     (1'b0),
-    .neg        (neg),
-    .one        (one),
-    .two        (two)
-  );
-
-  ouzel_booth_pp #(.XW(17), .DIGITS(9), .W(W)) u_rows (
-    .multiplicand ({1'b0, seam_w2_recip}),
-    .neg          (neg),
-    .one          (one),
-    .two          (two),
+  ouzel_booth_pp #(.XW(17), .DIGITS(8), .W(W)) u_rows (
+    .multiplicand (seam_w2_distance),
+    .neg          (seam_w2_recip_neg),
+    .one          (seam_w2_recip_one),
+    .two          (seam_w2_recip_two),
     .rows         (product_rows),
     .neg_last     (last_digit)
   );
 
-  // 2^22 + 2^14, and the +1 of the last digit at 2^16
-  assign bias_row = W'(34'h0040_4000) | (W'(last_digit) << 16);
+  // d * 2^16 sign-extended for the top bit, and the +1 of the last digit at
+  // 2^14 in its free low bits
+  assign distance_wide = {seam_w2_distance[16], seam_w2_distance};
+
+  for (genvar g = 0; g < 3; g++) begin : g_top
+    assign top_field[6*g +: 6] = distance_wide[6*g +: 6] & {6{seam_w2_recip_top[g]}};
+  end
+
+  assign top_row = (W'(top_field) << 16) | (W'(last_digit) << 14);
+
+  // 2^22 + 2^14
+  assign bias_row = W'(34'h0040_4000);
 
   ouzel_csa_tree #(.ROWS(10), .W(W)) u_tree (
-    .rows  ({bias_row, product_rows}),
+    .rows  ({bias_row, top_row, product_rows}),
     .sum   (sum_next),
     .carry (carry_next)
   );

@@ -3,29 +3,30 @@
 // ============================================================================
 
 module ouzel_sine (
-  input  logic        clk,
-  input  logic        rst_sync_n,
-  input  logic        scan_en,
-  input  logic [1:0]  run,
+  input  logic             clk,
+  input  logic             rst_sync_n,
+  input  logic             scan_en,
+  input  logic [1:0]       run,
 
   // from I1
-  input  logic        issue_i1_valid,
-  input  logic [23:6] issue_i1_phase,
-  input  logic [21:6] issue_i1_mirror,
-  input  logic        issue_i1_zero,
-  input  logic        issue_i1_parity,
-  input  logic        issue_i1_last,
-  input  logic        issue_i1_first,
+  input  logic             issue_i1_valid,
+  input  logic [23:6]      issue_i1_phase,
+  input  logic [21:6]      issue_i1_mirror,
+  input  logic             issue_i1_zero,
+  input  logic [3:0]       issue_i1_quadrant,
+  input  logic             issue_i1_parity,
+  input  logic             issue_i1_last,
+  input  logic             issue_i1_first,
 
   // I3 registers, to R1
-  output logic        sine_i3_valid,
-  output logic [14:0] sine_i3_sin,
-  output logic        sine_i3_sin_neg,
-  output logic [14:0] sine_i3_cos,
-  output logic        sine_i3_cos_neg,
-  output logic [8:0]  sine_i3_parity,
-  output logic        sine_i3_last,
-  output logic        sine_i3_first
+  output logic             sine_i3_valid,
+  output logic [2:0][14:0] sine_i3_sin,
+  output logic             sine_i3_sin_neg,
+  output logic [2:0][14:0] sine_i3_cos,
+  output logic             sine_i3_cos_neg,
+  output logic [14:0]      sine_i3_parity,
+  output logic             sine_i3_last,
+  output logic             sine_i3_first
 );
 
   localparam int W = 26;
@@ -54,7 +55,8 @@ module ouzel_sine (
   // I2: quadrant fold
   // ---------------------------------------------------------------------------
   // The mirror phase is -phase mod 2^24, so its low 22 bits are 2^22 - p
-  // except at p = 0, where the argument 2^22 is table entry 64.
+  // except at p = 0, where the argument 2^22 is table entry 64. Phase bit 22
+  // arrives in four copies, one for each select below.
   logic [6:0] turn_index;
   logic [9:0] turn_frac;
   logic [6:0] mirror_index;
@@ -69,10 +71,10 @@ module ouzel_sine (
   assign mirror_index = {issue_i1_zero, issue_i1_mirror[21:16]};
   assign mirror_frac  = issue_i1_mirror[15:6];
 
-  assign sin_index = issue_i1_phase[22] ? mirror_index : turn_index;
-  assign sin_frac  = issue_i1_phase[22] ? mirror_frac : turn_frac;
-  assign cos_index = issue_i1_phase[22] ? turn_index : mirror_index;
-  assign cos_frac  = issue_i1_phase[22] ? turn_frac : mirror_frac;
+  assign sin_index = issue_i1_quadrant[0] ? mirror_index : turn_index;
+  assign sin_frac  = issue_i1_quadrant[1] ? mirror_frac : turn_frac;
+  assign cos_index = issue_i1_quadrant[2] ? turn_index : mirror_index;
+  assign cos_frac  = issue_i1_quadrant[3] ? turn_frac : mirror_frac;
 
   // ---------------------------------------------------------------------------
   // I2: table read and first two levels of the interpolation tree
@@ -147,16 +149,23 @@ module ouzel_sine (
   end
 
   always_ff @(posedge i3_clk) begin
-    sine_i3_sin     <= 15'((sin_sum + sin_carry) >> 10);
     sine_i3_sin_neg <= sine_i2_sin_neg;
-    sine_i3_cos     <= 15'((cos_sum + cos_carry) >> 10);
     sine_i3_cos_neg <= sine_i2_cos_neg;
     sine_i3_last    <= sine_i2_last;
     sine_i3_first   <= sine_i2_first;
   end
 
-  // one kept parity copy per descriptor component, each under 48 loads in R1
-  for (genvar k = 0; k < 9; k++) begin : parity_copy
+  // one kept copy of sine and cosine per vector component, the multiplicand
+  // of its two rotation trees
+  (* keep *)
+  always_ff @(posedge i3_clk) begin
+    sine_i3_sin <= {3{15'((sin_sum + sin_carry) >> 10)}};
+    sine_i3_cos <= {3{15'((cos_sum + cos_carry) >> 10)}};
+  end
+
+  // Kept parity copies, two for each A and B component (low and high digits)
+  // and one for each C component, each well under 48 loads in R1.
+  for (genvar k = 0; k < 15; k++) begin : parity_copy
     (* keep *)
     always_ff @(posedge i3_clk) begin
       sine_i3_parity[k] <= sine_i2_parity;

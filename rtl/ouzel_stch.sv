@@ -82,6 +82,50 @@ module ouzel_stch #(
     .rst_sync_n (apb_rst_sync_n)
   );
 
+  // One kept copy of the core reset per unit, two for the output unit. The
+  // register block builds its own copies of both resets, one level below the
+  // synchronizers as well.
+  localparam int RESET_DESC     = 0;
+  localparam int RESET_ISSUE    = 1;
+  localparam int RESET_SINE     = 2;
+  localparam int RESET_ROTATE   = 3;
+  localparam int RESET_SEAM     = 4;
+  localparam int RESET_PASSQ    = 5;
+  localparam int RESET_PROJECT  = 6;
+  localparam int RESET_HOLD     = 7;
+  localparam int RESET_CACHE0   = 8;
+  localparam int RESET_CACHE1   = 9;
+  localparam int RESET_FILL     = 10;
+  localparam int RESET_BILINEAR = 11;
+  localparam int RESET_BLEND    = 12;
+  localparam int RESET_OUT      = 13;
+  localparam int RESET_OUT_DATA = 14;
+  localparam int RESET_COPIES   = 15;
+
+  logic [RESET_COPIES-1:0] unit_reset_n;
+
+  for (genvar k = 0; k < RESET_COPIES; k++) begin : g_unit_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      unit_reset_n[k] <= rst_sync_n;
+    end
+  end
+
+  // The units force their handshake outputs low with their own reset copy,
+  // which asserts one cycle late, so the synchronizer output forces them
+  // here as well from the moment rst_n falls. rready follows the
+  // synchronizer alone, so that it rises on the second edge after rst_n. A
+  // beat in the cycle before the fill leaves reset can only belong to a read
+  // that the reset abandoned, and the fill drops it as it would later.
+  logic unit_desc_ready;
+  logic unit_arvalid;
+  logic unit_tvalid;
+
+  assign desc_ready    = unit_desc_ready & rst_sync_n;
+  assign m_axi_arvalid = unit_arvalid & rst_sync_n;
+  assign m_axi_rready  = rst_sync_n;
+  assign pix_tvalid    = unit_tvalid & rst_sync_n;
+
   // chains are stitched by the flow
   assign scan_out = 8'd0;
 
@@ -134,17 +178,18 @@ module ouzel_stch #(
   logic [23:6]                      issue_i1_phase;
   logic [21:6]                      issue_i1_mirror;
   logic                             issue_i1_zero;
+  logic [3:0]                       issue_i1_quadrant;
   logic                             issue_i1_parity;
   logic                             issue_i1_last;
   logic                             issue_i1_first;
 
   // sine
   logic                             sine_i3_valid;
-  logic [14:0]                      sine_i3_sin;
+  logic [2:0][14:0]                 sine_i3_sin;
   logic                             sine_i3_sin_neg;
-  logic [14:0]                      sine_i3_cos;
+  logic [2:0][14:0]                 sine_i3_cos;
   logic                             sine_i3_cos_neg;
-  logic [8:0]                       sine_i3_parity;
+  logic [14:0]                      sine_i3_parity;
   logic                             sine_i3_last;
   logic                             sine_i3_first;
 
@@ -209,6 +254,7 @@ module ouzel_stch #(
   logic [1:0][31:0]                 cache_req_demand;
   logic [1:0]                       fill_take;
   logic [4:0]                       fill_take_set;
+  logic [31:0]                      fill_take_hot;
   logic [1:0][8:0]                  cache_take_tx;
   logic [1:0][8:0]                  cache_take_ty;
   logic [1:0]                       fill_we;
@@ -249,8 +295,8 @@ module ouzel_stch #(
   logic [1:0]                       b2_kind;
   logic                             b2_last;
   logic                             b2_first;
-  logic [2:0][7:0]                  b2_row_select;
-  logic [2:0]                       b2_base_select;
+  logic [2:0][1:0][7:0]             b2_row_select;
+  logic [2:0][1:0]                  b2_base_select;
   logic                             s_valid;
   logic [2:0][17:0]                 s_sum;
   logic [2:0][17:0]                 s_carry;
@@ -310,7 +356,7 @@ module ouzel_stch #(
   // ---------------------------------------------------------------------------
   ouzel_desc u_desc (
     .clk               (clk),
-    .rst_sync_n        (rst_sync_n),
+    .rst_sync_n        (unit_reset_n[RESET_DESC]),
     .scan_en           (scan_en),
     .run               (front_run[0]),
     .frame_start       (frame_start),
@@ -319,7 +365,7 @@ module ouzel_stch #(
     .cfg_out_rows      (cfg_out_rows),
     .desc_data         (desc_data),
     .desc_valid        (desc_valid),
-    .desc_ready        (desc_ready),
+    .desc_ready        (unit_desc_ready),
     .desc_head_valid   (desc_head_valid),
     .desc_head_vectors (desc_head_vectors),
     .issue_pop         (issue_pop),
@@ -328,7 +374,7 @@ module ouzel_stch #(
 
   ouzel_issue u_issue (
     .clk               (clk),
-    .rst_sync_n        (rst_sync_n),
+    .rst_sync_n        (unit_reset_n[RESET_ISSUE]),
     .scan_en           (scan_en),
     .run               (front_run[1]),
     .frame_start       (frame_start),
@@ -344,36 +390,38 @@ module ouzel_stch #(
     .issue_i1_phase    (issue_i1_phase),
     .issue_i1_mirror   (issue_i1_mirror),
     .issue_i1_zero     (issue_i1_zero),
+    .issue_i1_quadrant (issue_i1_quadrant),
     .issue_i1_parity   (issue_i1_parity),
     .issue_i1_last     (issue_i1_last),
     .issue_i1_first    (issue_i1_first)
   );
 
   ouzel_sine u_sine (
-    .clk             (clk),
-    .rst_sync_n      (rst_sync_n),
-    .scan_en         (scan_en),
-    .run             (front_run[3:2]),
-    .issue_i1_valid  (issue_i1_valid),
-    .issue_i1_phase  (issue_i1_phase),
-    .issue_i1_mirror (issue_i1_mirror),
-    .issue_i1_zero   (issue_i1_zero),
-    .issue_i1_parity (issue_i1_parity),
-    .issue_i1_last   (issue_i1_last),
-    .issue_i1_first  (issue_i1_first),
-    .sine_i3_valid   (sine_i3_valid),
-    .sine_i3_sin     (sine_i3_sin),
-    .sine_i3_sin_neg (sine_i3_sin_neg),
-    .sine_i3_cos     (sine_i3_cos),
-    .sine_i3_cos_neg (sine_i3_cos_neg),
-    .sine_i3_parity  (sine_i3_parity),
-    .sine_i3_last    (sine_i3_last),
-    .sine_i3_first   (sine_i3_first)
+    .clk               (clk),
+    .rst_sync_n        (unit_reset_n[RESET_SINE]),
+    .scan_en           (scan_en),
+    .run               (front_run[3:2]),
+    .issue_i1_valid    (issue_i1_valid),
+    .issue_i1_phase    (issue_i1_phase),
+    .issue_i1_mirror   (issue_i1_mirror),
+    .issue_i1_zero     (issue_i1_zero),
+    .issue_i1_quadrant (issue_i1_quadrant),
+    .issue_i1_parity   (issue_i1_parity),
+    .issue_i1_last     (issue_i1_last),
+    .issue_i1_first    (issue_i1_first),
+    .sine_i3_valid     (sine_i3_valid),
+    .sine_i3_sin       (sine_i3_sin),
+    .sine_i3_sin_neg   (sine_i3_sin_neg),
+    .sine_i3_cos       (sine_i3_cos),
+    .sine_i3_cos_neg   (sine_i3_cos_neg),
+    .sine_i3_parity    (sine_i3_parity),
+    .sine_i3_last      (sine_i3_last),
+    .sine_i3_first     (sine_i3_first)
   );
 
   ouzel_rotate u_rotate (
     .clk               (clk),
-    .rst_sync_n        (rst_sync_n),
+    .rst_sync_n        (unit_reset_n[RESET_ROTATE]),
     .scan_en           (scan_en),
     .run               (front_run[5:4]),
     .issue_pop         (issue_pop),
@@ -397,7 +445,7 @@ module ouzel_stch #(
 
   ouzel_seam u_seam (
     .clk             (clk),
-    .rst_sync_n      (rst_sync_n),
+    .rst_sync_n      (unit_reset_n[RESET_SEAM]),
     .scan_en         (scan_en),
     .run             (front_run[8:6]),
     .rotate_r2_valid (rotate_r2_valid),
@@ -424,7 +472,7 @@ module ouzel_stch #(
 
   ouzel_passq u_passq (
     .clk             (clk),
-    .rst_sync_n      (rst_sync_n),
+    .rst_sync_n      (unit_reset_n[RESET_PASSQ]),
     .scan_en         (scan_en),
     .run             (front_run[9]),
     .frame_start     (frame_start),
@@ -455,7 +503,7 @@ module ouzel_stch #(
     .POLY_TERMS (POLY_TERMS)
   ) u_project (
     .clk           (clk),
-    .rst_sync_n    (rst_sync_n),
+    .rst_sync_n    (unit_reset_n[RESET_PROJECT]),
     .scan_en       (scan_en),
     .run           (front_run[13:10]),
     .cfg_coef      (cfg_coef),
@@ -489,7 +537,7 @@ module ouzel_stch #(
   // ---------------------------------------------------------------------------
   ouzel_hold u_hold (
     .clk             (clk),
-    .rst_sync_n      (rst_sync_n),
+    .rst_sync_n      (unit_reset_n[RESET_HOLD]),
     .frame_start     (frame_start),
     .x2_valid        (x2_valid),
     .x2_lens         (x2_lens),
@@ -524,7 +572,7 @@ module ouzel_stch #(
     .LENS (1'b0)
   ) u_cache0 (
     .clk         (clk),
-    .rst_sync_n  (rst_sync_n),
+    .rst_sync_n  (unit_reset_n[RESET_CACHE0]),
     .scan_en     (scan_en),
     .run         (back_run[1:0]),
     .t_run       (t_run[0]),
@@ -547,6 +595,7 @@ module ouzel_stch #(
     .req_demand  (cache_req_demand[0]),
     .take        (fill_take[0]),
     .take_set    (fill_take_set),
+    .take_hot    (fill_take_hot),
     .take_tx     (cache_take_tx[0]),
     .take_ty     (cache_take_ty[0]),
     .fill_we     (fill_we[0]),
@@ -570,7 +619,7 @@ module ouzel_stch #(
     .LENS (1'b1)
   ) u_cache1 (
     .clk         (clk),
-    .rst_sync_n  (rst_sync_n),
+    .rst_sync_n  (unit_reset_n[RESET_CACHE1]),
     .scan_en     (scan_en),
     .run         (back_run[3:2]),
     .t_run       (t_run[1]),
@@ -593,6 +642,7 @@ module ouzel_stch #(
     .req_demand  (cache_req_demand[1]),
     .take        (fill_take[1]),
     .take_set    (fill_take_set),
+    .take_hot    (fill_take_hot),
     .take_tx     (cache_take_tx[1]),
     .take_ty     (cache_take_ty[1]),
     .fill_we     (fill_we[1]),
@@ -614,7 +664,7 @@ module ouzel_stch #(
 
   ouzel_fill u_fill (
     .clk             (clk),
-    .rst_sync_n      (rst_sync_n),
+    .rst_sync_n      (unit_reset_n[RESET_FILL]),
     .scan_en         (scan_en),
     .cfg_tiles_x     (cfg_tiles_x),
     .cfg_lens_base   (cfg_lens_base),
@@ -622,6 +672,7 @@ module ouzel_stch #(
     .req_demand      (cache_req_demand),
     .take            (fill_take),
     .take_set        (fill_take_set),
+    .take_hot        (fill_take_hot),
     .take_tx         (cache_take_tx),
     .take_ty         (cache_take_ty),
     .m_axi_araddr    (m_axi_araddr),
@@ -630,13 +681,13 @@ module ouzel_stch #(
     .m_axi_arburst   (m_axi_arburst),
     .m_axi_arcache   (m_axi_arcache),
     .m_axi_arprot    (m_axi_arprot),
-    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arvalid   (unit_arvalid),
     .m_axi_arready   (m_axi_arready),
     .m_axi_rdata     (m_axi_rdata),
     .m_axi_rresp     (m_axi_rresp),
     .m_axi_rlast     (m_axi_rlast),
     .m_axi_rvalid    (m_axi_rvalid),
-    .m_axi_rready    (m_axi_rready),
+    .m_axi_rready    (),
     .fill_we         (fill_we),
     .fill_addr       (fill_addr),
     .fill_wdata      (fill_wdata),
@@ -679,7 +730,7 @@ module ouzel_stch #(
   // ---------------------------------------------------------------------------
   ouzel_bilinear u_bilinear (
     .clk            (clk),
-    .rst_sync_n     (rst_sync_n),
+    .rst_sync_n     (unit_reset_n[RESET_BILINEAR]),
     .scan_en        (scan_en),
     .run            (back_run[5:4]),
     .d_valid        (d_valid),
@@ -704,7 +755,7 @@ module ouzel_stch #(
 
   ouzel_blend u_blend (
     .clk            (clk),
-    .rst_sync_n     (rst_sync_n),
+    .rst_sync_n     (unit_reset_n[RESET_BLEND]),
     .scan_en        (scan_en),
     .run            (back_run[6]),
     .b2_valid       (b2_valid),
@@ -723,7 +774,8 @@ module ouzel_stch #(
 
   ouzel_out u_out (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (unit_reset_n[RESET_OUT]),
+    .rst_data_n (unit_reset_n[RESET_OUT_DATA]),
     .scan_en    (scan_en),
     .run        (back_run[7]),
     .s_valid    (s_valid),
@@ -732,7 +784,7 @@ module ouzel_stch #(
     .s_last     (s_last),
     .s_first    (s_first),
     .pix_tdata  (pix_tdata),
-    .pix_tvalid (pix_tvalid),
+    .pix_tvalid (unit_tvalid),
     .pix_tready (pix_tready),
     .pix_tlast  (pix_tlast),
     .pix_tuser  (pix_tuser),

@@ -76,6 +76,7 @@ module cache_tb;
   logic [1:0][31:0] req_demand;
   logic [1:0]       take;
   logic [4:0]       take_set;
+  logic [31:0]      take_hot;
   logic [1:0][8:0]  take_tx;
   logic [1:0][8:0]  take_ty;
   logic [1:0]       fill_we;
@@ -201,6 +202,7 @@ module cache_tb;
       .req_demand  (req_demand[l]),
       .take        (take[l]),
       .take_set    (take_set),
+      .take_hot    (take_hot),
       .take_tx     (take_tx[l]),
       .take_ty     (take_ty[l]),
       .fill_we     (fill_we[l]),
@@ -256,6 +258,7 @@ module cache_tb;
     .req_demand      (req_demand),
     .take            (take),
     .take_set        (take_set),
+    .take_hot        (take_hot),
     .take_tx         (take_tx),
     .take_ty         (take_ty),
     .m_axi_araddr    (m_axi_araddr),

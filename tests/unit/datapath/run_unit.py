@@ -13,7 +13,8 @@ import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
-BUILD = ROOT / "build" / "datapath" / "unit"
+# DATAPATH_BUILD moves the build to a folder of its own
+BUILD = pathlib.Path(os.environ.get("DATAPATH_BUILD", ROOT / "build" / "datapath" / "unit"))
 sys.path.insert(0, str(HERE))
 
 import reference as ref  # noqa: E402
@@ -98,7 +99,7 @@ def test_sine(seed):
     expected = []
     for p, t in zip(phases, tags):
         s, c = ref.sin_cos(p)
-        parity = 0x1FF if t & 1 else 0
+        parity = 0x7FFF if t & 1 else 0
         expected.append((s < 0, abs(s), c < 0, abs(c), t >> 1 & 1, t >> 2 & 1, parity))
     actual = []
     for line in open(folder / "out.txt"):

@@ -13,13 +13,20 @@ module tb_rotate;
   logic         issue_load_parity = 1'b0;
   logic [143:0] desc_head_vectors = '0;
   logic         sine_i3_valid = 1'b0;
-  logic [14:0]  sine_i3_sin = '0;
+  logic [14:0]  sine_l = '0;
   logic         sine_i3_sin_neg = 1'b0;
-  logic [14:0]  sine_i3_cos = '0;
+  logic [14:0]  cosine_l = '0;
   logic         sine_i3_cos_neg = 1'b0;
-  logic [8:0]   sine_i3_parity = '0;
+  logic [14:0]  sine_i3_parity = '0;
   logic         sine_i3_last = 1'b0;
   logic         sine_i3_first = 1'b0;
+
+  // the sine unit hands on one copy per vector component
+  logic [2:0][14:0] sine_i3_sin;
+  logic [2:0][14:0] sine_i3_cos;
+
+  assign sine_i3_sin = {3{sine_l}};
+  assign sine_i3_cos = {3{cosine_l}};
 
   logic         rotate_r2_valid;
   logic [15:0]  rotate_r2_vx;
@@ -73,10 +80,10 @@ module tb_rotate;
           desc_head_vectors = stimulus[next][143:0];
         end else begin
           sine_i3_valid   = 1'b1;
-          sine_i3_parity  = {9{stimulus[next][158]}};
-          sine_i3_sin     = stimulus[next][14:0];
+          sine_i3_parity  = {15{stimulus[next][158]}};
+          sine_l          = stimulus[next][14:0];
           sine_i3_sin_neg = stimulus[next][15];
-          sine_i3_cos     = stimulus[next][30:16];
+          cosine_l        = stimulus[next][30:16];
           sine_i3_cos_neg = stimulus[next][31];
           sine_i3_last    = stimulus[next][32];
           sine_i3_first   = stimulus[next][33];

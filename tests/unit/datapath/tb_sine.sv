@@ -14,37 +14,38 @@ module tb_sine;
   logic [23:0] mirror;
   logic [2:0]  tags = '0;
 
-  logic        sine_i3_valid;
-  logic [14:0] sine_i3_sin;
-  logic        sine_i3_sin_neg;
-  logic [14:0] sine_i3_cos;
-  logic        sine_i3_cos_neg;
-  logic [8:0]  sine_i3_parity;
-  logic        sine_i3_last;
-  logic        sine_i3_first;
+  logic             sine_i3_valid;
+  logic [2:0][14:0] sine_i3_sin;
+  logic             sine_i3_sin_neg;
+  logic [2:0][14:0] sine_i3_cos;
+  logic             sine_i3_cos_neg;
+  logic [14:0]      sine_i3_parity;
+  logic             sine_i3_last;
+  logic             sine_i3_first;
 
   assign mirror = 24'd0 - phase;
 
   ouzel_sine dut (
-    .clk             (clk),
-    .rst_sync_n      (rst_sync_n),
-    .scan_en         (1'b0),
-    .run             (run),
-    .issue_i1_valid  (issue_i1_valid),
-    .issue_i1_phase  (phase[23:6]),
-    .issue_i1_mirror (mirror[21:6]),
-    .issue_i1_zero   (phase[21:0] == 22'd0),
-    .issue_i1_parity (tags[0]),
-    .issue_i1_last   (tags[1]),
-    .issue_i1_first  (tags[2]),
-    .sine_i3_valid   (sine_i3_valid),
-    .sine_i3_sin     (sine_i3_sin),
-    .sine_i3_sin_neg (sine_i3_sin_neg),
-    .sine_i3_cos     (sine_i3_cos),
-    .sine_i3_cos_neg (sine_i3_cos_neg),
-    .sine_i3_parity  (sine_i3_parity),
-    .sine_i3_last    (sine_i3_last),
-    .sine_i3_first   (sine_i3_first)
+    .clk               (clk),
+    .rst_sync_n        (rst_sync_n),
+    .scan_en           (1'b0),
+    .run               (run),
+    .issue_i1_valid    (issue_i1_valid),
+    .issue_i1_phase    (phase[23:6]),
+    .issue_i1_mirror   (mirror[21:6]),
+    .issue_i1_zero     (phase[21:0] == 22'd0),
+    .issue_i1_quadrant ({4{phase[22]}}),
+    .issue_i1_parity   (tags[0]),
+    .issue_i1_last     (tags[1]),
+    .issue_i1_first    (tags[2]),
+    .sine_i3_valid     (sine_i3_valid),
+    .sine_i3_sin       (sine_i3_sin),
+    .sine_i3_sin_neg   (sine_i3_sin_neg),
+    .sine_i3_cos       (sine_i3_cos),
+    .sine_i3_cos_neg   (sine_i3_cos_neg),
+    .sine_i3_parity    (sine_i3_parity),
+    .sine_i3_last      (sine_i3_last),
+    .sine_i3_first     (sine_i3_first)
   );
 
   always #5 clk = ~clk;
@@ -74,8 +75,11 @@ module tb_sine;
     while (written < count) begin
       @(negedge clk);
       if (advanced && sine_i3_valid) begin
-        $fwrite(out_file, "%0d %0d %0d %0d %0d %0d %03x\n", sine_i3_sin_neg, sine_i3_sin,
-                sine_i3_cos_neg, sine_i3_cos, sine_i3_last, sine_i3_first, sine_i3_parity);
+        if (sine_i3_sin[1] !== sine_i3_sin[0] || sine_i3_sin[2] !== sine_i3_sin[0] ||
+            sine_i3_cos[1] !== sine_i3_cos[0] || sine_i3_cos[2] !== sine_i3_cos[0])
+          $display("FAIL item %0d: the component copies differ", written);
+        $fwrite(out_file, "%0d %0d %0d %0d %0d %0d %04x\n", sine_i3_sin_neg, sine_i3_sin[0],
+                sine_i3_cos_neg, sine_i3_cos[0], sine_i3_last, sine_i3_first, sine_i3_parity);
         written++;
       end
       run      = ($urandom_range(99) < 80) ? 2'b11 : 2'b00;

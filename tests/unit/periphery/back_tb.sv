@@ -157,8 +157,8 @@ module back_tb;
   logic [1:0]       b2_kind;
   logic             b2_last;
   logic             b2_first;
-  logic [2:0][7:0]  b2_row_select;
-  logic [2:0]       b2_base_select;
+  logic [2:0][1:0][7:0] b2_row_select;
+  logic [2:0][1:0]  b2_base_select;
   logic             s_valid;
   logic [2:0][17:0] s_sum;
   logic [2:0][17:0] s_carry;
@@ -218,6 +218,7 @@ module back_tb;
   ouzel_out u_out (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
+    .rst_data_n (rst_sync_n),
     .scan_en    (1'b0),
     .run        (back_run),
     .s_valid    (s_valid),
