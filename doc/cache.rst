@@ -416,6 +416,8 @@ req, req_demand       cache      request bits, and those needed by a lookup
 take, take_set        fill       request picked, cleared at the end of the
                                  cycle; the cache returns the tile of
                                  ``take_set`` on take_tx and take_ty
+take_hot              fill       one-hot copy of ``take_set``, which
+                                 clears the request bit of its set
 fill_we, fill_addr    fill       bank write of all four banks of lens l
 fill_last             fill       the write is the last of its tile
 fill_write_next       fill       a bank write is made in the next cycle

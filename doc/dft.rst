@@ -102,7 +102,8 @@ asynchronous set or reset, and a plain muxed flop would need a reset bypass
 in test mode, which fails the crossing check in the test modes. Their
 outputs are static during shift, because every scan flip-flop takes its reset
 through D, which SE deselects. The chains therefore do not depend on
-``rst_n`` or ``apb_rst_n``.
+``rst_n`` or ``apb_rst_n``. The kept reset copies below each synchronizer
+are ordinary scan flip-flops.
 
 Each two-flop synchronizer (ouzel_sync2) stays in the chain of its
 destination clock. Its first stage (``*sync_s1*``) is always followed

@@ -427,7 +427,8 @@ counters                    a read captures all counters in one clk cycle
 ----------------------------
 
 ``rst_n`` resets the ``clk`` domain. It asserts asynchronously and is
-released on the second rising ``clk`` edge after ``rst_n`` rises. From the
+released on the second rising ``clk`` edge after ``rst_n`` rises. The
+units leave reset on the third edge, behind the registered reset tree. From the
 moment it asserts, ``desc_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and
 ``pix_tvalid`` are low. A reset of the core alone abandons the frame, all
 outstanding reads and all pixels in flight. The APB side sees the core
@@ -443,7 +444,7 @@ contents, except a table write in flight, which may be lost.
 
 ``apb_rst_n`` resets the ``apb_clk`` domain. It asserts asynchronously and
 is released on the second rising ``apb_clk`` edge after ``apb_rst_n``
-rises. ``apb_pready`` is low from the moment it asserts. The configuration
+rises, and the configuration registers one ``apb_clk`` cycle later. ``apb_pready`` is low from the moment it asserts. The configuration
 registers return to 0, and a request in flight to the core is dropped. The
 core then drops its acknowledge. A frame that is running continues to its
 end. A start request in flight either started the frame before the reset

@@ -160,8 +160,9 @@ the plain one, sets how many stages may be added outside R and P.
 Each Horner stage has both lenses' coefficient for its term and a 2:1
 select driven by the lens bit that travels with the item. The lens bit is
 registered in every stage, so no single register steers all stages. Each
-item carries a row-parity bit in nine kept copies, one per 16-bit vector
-component, so that no copy drives more than 48 selects. R1 reads A, B and C
+item carries a row-parity bit in 15 kept copies, two for each component of
+A and B and one for each component of C, so that no copy drives more than
+48 selects. R1 reads A, B and C
 from a two-entry descriptor register chosen by that bit, so the next row's
 descriptor loads while the last pixels of the current row are still ahead
 of R1.
@@ -185,9 +186,13 @@ Each domain has a reset synchronizer of two DFFASRHQNx1 flip-flops, which
 asserts at once and releases on the second clock edge. These are the only
 flip-flops with an asynchronous reset. They stay out of the scan chains
 because the kit's scan flip-flops have no asynchronous reset. Every other
-flip-flop has a synchronous reset from its domain's synchronizer, or none.
-The handshake outputs are forced low by the synchronizer output from the
-moment the reset asserts. The reset of the core domain is also
+flip-flop has a synchronous reset from its domain's reset tree, or none.
+The tree is one register stage of kept copies below each synchronizer, one
+copy for each unit or group of registers, so no copy drives more than 48
+sinks. Units therefore leave reset one cycle after the synchronizer
+releases. The handshake outputs are forced low by the synchronizer output
+itself from the moment the reset asserts, and ``m_axi_rready`` and the APB
+transfer state also follow the synchronizer directly. The reset of the core domain is also
 synchronized into the APB domain. The behaviour of each reset alone and the
 minimum reset lengths are given in the interface chapter, section 8.
 
