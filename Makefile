@@ -189,9 +189,9 @@ own-checks: $(BUILD)/final.gds
 	  $(FINAL_ENV) $(OPENROAD) flow/scripts/$$script.tcl 2>&1 | tee $(LOGS)/own_$$script.log \
 	    || failed="$$failed $$script"; \
 	done; \
-	SHIFT_WORK=$(BUILD)/shift_sim sh flow/scan/shift_sim.sh $(BUILD)/final.odb $(REPORTS)/scan_chains.txt \
+	SHIFT_WORK=$(BUILD)/shift_sim bash flow/scan/shift_sim.sh $(BUILD)/final.odb $(REPORTS)/scan_chains.txt \
 	  2>&1 | tee $(LOGS)/own_shift_sim.log || failed="$$failed shift_sim"; \
-	sh tests/four_state.sh 2>&1 | tee $(LOGS)/own_four_state.log || failed="$$failed four_state"; \
+	bash tests/four_state.sh 2>&1 | tee $(LOGS)/own_four_state.log || failed="$$failed four_state"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
