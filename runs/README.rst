@@ -8,9 +8,11 @@ Run table
 
 Every run that decided something is listed below, with its record. Slack
 is at SS with the signed-off SDC (5 % derate, 27 ps setup and 8 ps hold
-uncertainty) and ideal clocks until a clock tree is built. Overflow is the
-global-route estimate that placement reports. DRC has not been run yet,
-because no run has reached detailed routing.
+uncertainty) and ideal clocks until a clock tree is built, propagated
+clocks after it. Hold is at SS before the tree and at SS / FF after it.
+Overflow is the global-route estimate that placement reports, or the
+global route itself. DRC has not been run yet, because no run has finished
+detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +87,23 @@ because no run has reached detailed routing.
      - not run
      - 61,813 cells, 8,643 um2, 57.3 %
      - place_first.rst
+   * - rtl-freeze
+     - e2c7638
+     - synthesis and floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 57,867 cells, 7,746.4 um2 cells, 5,969.0 um2 SRAMs
+     - rtl_freeze.rst
+   * - full-1
+     - RTL e2c7638, flow c586706
+     - global route (detailed route started, not finished)
+     - -54.9
+     - -3,685
+     - +17.9 / +12.0
+     - 0
+     - not run
+     - 65,958 cells, 9,486.6 um2, 61.0 %
+     - full_first.rst

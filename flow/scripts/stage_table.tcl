@@ -128,7 +128,11 @@ foreach stage $order {
   set worst_delay -1.0
   set worst_slack 1e9
   foreach end $ends {
-    set delay [expr {[sta::time_sta_ui [$end data_arrival_time]] - [sta::time_sta_ui [$end source_clk_latency]]}]
+    # With the tree built the share counts from the launch clock arrival,
+    # which is the capture clock delay plus the path's clock skew.
+    set launch_arrival [expr {[sta::time_sta_ui [$end source_clk_latency]] \
+      + [sta::time_sta_ui [$end target_clk_delay]] + [sta::time_sta_ui [$end clk_skew]]}]
+    set delay [expr {[sta::time_sta_ui [$end data_arrival_time]] - $launch_arrival}]
     set slack [sta::time_sta_ui [$end slack]]
     if {$delay > $worst_delay} {
       set worst_delay $delay
