@@ -78,7 +78,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload",
+      "+test=workload,reads +case=workload",
       "+test=latency,holds +case=latency",
       "+test=passthru +case=small +seed=3",
       "+test=backpressure +case=backpressure +seed=5",

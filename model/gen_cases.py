@@ -625,6 +625,40 @@ def check_cosine(case):
     require(changed >= 4, "cosine: only %d beats show the forced carry" % changed)
 
 
+# drift
+DRIFT_ROWS = 10
+DRIFT_TARGETS = [(1465.5, 1473.5), (1466.5, 1473.5), (1467.5, 1482.5), (1473.5, 1490.5)]
+DRIFT_TILES = [(183, 184), (183, 184), (183, 185), (184, 186)]
+
+
+def drift_step(row):
+    return min(row, 1) if row < DRIFT_ROWS else 1 + row // DRIFT_ROWS
+
+
+def case_drift():
+    """One lens-0 strip whose rows stay DRIFT_ROWS rows in each tile. Row 1
+    moves one pixel right of row 0, so the drift is +1 before the strip
+    enters tile (183, 185), in column 3 of its group, and the prefetch to
+    the right crosses into column 0 of the next group."""
+    rows = 3 * DRIFT_ROWS
+    cfg = stitch.decode_config(registers_with(1, rows, 0, 0), workload.TERMS)
+    aims = [aim_lens0(cfg, target) for target in DRIFT_TARGETS]
+    words = [constant_descriptor(aims[drift_step(row)], row) for row in range(rows)]
+    return registers_with(1, rows, 0, 0), all_lens0_seam(), words
+
+
+def check_drift(case):
+    for strip, row, j, lens, tiles in pixel_windows(case):
+        want = DRIFT_TILES[drift_step(row)]
+        require(lens == 0 and tiles == {want},
+                "drift row %d column %d: lens %d tiles %s, expected %s"
+                % (row, j, lens, sorted(tiles), [want]))
+    require(DRIFT_TILES[2][0] & 3 == 3, "drift must enter a tile of column 3")
+    misses, prefetches, reads = settled_reads(case)
+    require(misses == 1 and prefetches == 5, "drift gives %d misses and %d prefetches"
+            % (misses, prefetches))
+
+
 CASES = {
     "small": (case_small, check_small),
     "workload": (workload.sample_case, check_workload),
@@ -640,10 +674,112 @@ CASES = {
     "horner": (case_horner, check_horner),
     "edge": (case_edge, check_edge),
     "cosine": (case_cosine, check_cosine),
+    "drift": (case_drift, check_drift),
 }
+
+# Cases whose tile reads follow from the cache rules without timing
+SETTLED = {"drift"}
 
 # Image set of a case, written as the last word of sizes.hex
 IMAGE_SETS = {"refill_next": 1}
+
+
+# -----------------------------------------------------------------------------
+# Tile reads
+# -----------------------------------------------------------------------------
+
+def pass_lanes(cfg, sx, sy):
+    """Lane tiles 00, 10, 01 and 11 of a window."""
+    ix, iy = sx >> 5, sy >> 5
+    tx0, ty0 = ix >> 3, iy >> 3
+    tx1 = tx0 + 1 if ix & 7 == 7 and tx0 < cfg["tiles_x"] - 1 else tx0
+    ty1 = ty0 + 1 if iy & 7 == 7 and ty0 < cfg["tiles_y"] - 1 else ty0
+    return [(tx0, ty0), (tx1, ty0), (tx0, ty1), (tx1, ty1)]
+
+
+def inside(cfg, tile):
+    return 0 <= tile[0] < cfg["tiles_x"] and 0 <= tile[1] < cfg["tiles_y"]
+
+
+def kept_passes(case):
+    """(lens, lanes, drift before, drift after) of every pass in frame order.
+    The drift follows the ix of the column-15 passes of each lens."""
+    writes, _, _ = case
+    cfg = stitch.decode_config(writes, workload.TERMS)
+    drift, last_ix = [0, 0], [None, None]
+    for _, _, j, _, _, lens_passes in traces(case):
+        for lens, sx, sy in lens_passes:
+            before = drift[lens]
+            if j == 15:
+                ix = sx >> 5
+                if last_ix[lens] is not None and ix != last_ix[lens]:
+                    drift[lens] = 1 if ix > last_ix[lens] else -1
+                last_ix[lens] = ix
+            yield lens, pass_lanes(cfg, sx, sy), before, drift[lens]
+
+
+def allowed_tiles(case):
+    """Every tile that a frame may read: the window tiles, which must be
+    read, and the prefetch candidates below them and below on either drift
+    that the pass may see."""
+    writes, _, _ = case
+    cfg = stitch.decode_config(writes, workload.TERMS)
+    needed, allowed = set(), set()
+    for lens, lanes, before, after in kept_passes(case):
+        for tx, ty in lanes:
+            needed.add((lens, tx, ty))
+            for d in {0, before, after}:
+                if inside(cfg, (tx + d, ty + 1)):
+                    allowed.add((lens, tx + d, ty + 1))
+    return needed, allowed | needed
+
+
+def partial_tag(tile):
+    return tile[0] >> 2 & 3, tile[1] >> 3 & 3
+
+
+def settled_reads(case, counts=None):
+    """Misses, prefetches and reads by the cache rules, with every fill
+    complete before the next lookup of its set. This holds only for a case
+    that stays many rows in each tile."""
+    writes, _, _ = case
+    cfg = stitch.decode_config(writes, workload.TERMS)
+    entries = [{}, {}]
+    misses = prefetches = reads = 0
+    for lens, lanes, before, after in kept_passes(case):
+        sets = entries[lens]
+        missed = {tile for tile in lanes if sets.get(set_of(tile), [None])[0] != tile}
+        if missed:
+            misses += 1
+        for tile in sorted(missed):
+            sets[set_of(tile)] = [tile, True]
+            reads += 1
+            if counts is not None:
+                counts[(lens,) + tile] = counts.get((lens,) + tile, 0) + 1
+
+        # First read in lane order 01, 11, 00, 10
+        for lane in (2, 3, 0, 1):
+            entry = sets[set_of(lanes[lane])]
+            if entry[1]:
+                entry[1] = False
+                tx, ty = lanes[lane]
+                require(before == after, "settled case takes candidates where the drift changes")
+                candidates = [(tx, ty + 1)] + ([(tx + before, ty + 1)] if before else [])
+                for tile in candidates:
+                    # Refuse a candidate on a lane set, because the pass in T
+                    # (on the same tiles here) would make it wait on timing.
+                    require(set_of(tile) not in {set_of(lane) for lane in lanes},
+                            "settled case has a candidate on a lane set")
+                    entry = sets.get(set_of(tile))
+                    if not inside(cfg, tile) or entry and partial_tag(entry[0]) == partial_tag(tile):
+                        continue
+                    sets[set_of(tile)] = [tile, True]
+                    prefetches += 1
+                    reads += 1
+                    if counts is not None:
+                        counts[(lens,) + tile] = counts.get((lens,) + tile, 0) + 1
+                break
+    return misses, prefetches, reads
 
 
 # -----------------------------------------------------------------------------
@@ -665,6 +801,15 @@ def write_case(name, case):
         "expect.hex": ["%09x" % (tuser << 33 | tlast << 32 | data)
                        for data, tlast, tuser in beats],
     }
+    if name in SETTLED:
+        counts = {}
+        files["counts.hex"] = ["%08x" % n for n in settled_reads(case, counts)]
+        limits = {tile: (n, n) for tile, n in counts.items()}
+    else:
+        needed, allowed = allowed_tiles(case)
+        limits = {tile: (int(tile in needed), 255) for tile in allowed}
+    files["tiles.hex"] = ["%x%03x%03x%02x%02x" % (tile + limits[tile])
+                          for tile in sorted(limits)]
     for file_name, lines in files.items():
         with open(os.path.join(folder, file_name), "w") as handle:
             handle.write("\n".join(lines) + "\n")
