@@ -106,8 +106,7 @@ The port registers stay within the limit after repair
 
 Detailed routing was started with 11 threads from the global route. Its
 first pass left 15,942 markers, its second 1,675, its third 1,088 and
-its fourth 28, and the run was stopped in its fifth pass, before it
-converged. Fill, GDS, extraction, the final timing, the
+its fourth 28, and the run was stopped there, before it converged. Fill, GDS, extraction, the final timing, the
 own checks on a routed database, IR drop, DRC, LVS and a whole sign-off run
 were therefore not run. The next run continues from 5_1_grt.odb.
 
