@@ -69,8 +69,13 @@ gds:       $(BUILD)/final.gds
 $(BUILD)/synth.inputs: FORCE
 	$(call record_inputs,$@,$(SYNTH_IN))
 
+# Yosys orders some objects by their address, so synthesis repeats exactly
+# only with address randomization turned off.
+NO_ASLR := $(shell setarch -R true > /dev/null 2>&1 && echo setarch -R)
+
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
-	$(call run_logged,1_synth,yosys -c $(BLOCK)/synth.tcl)
+	@[ -n "$(NO_ASLR)" ] || echo "synthesis: setarch -R is refused here, so the netlist may differ from run to run"
+	$(call run_logged,1_synth,$(NO_ASLR) yosys -c $(BLOCK)/synth.tcl)
 
 $(BUILD)/floorplan.inputs: FORCE | $(BUILD)/synth.v
 	$(call record_inputs,$@,$(FLOORPLAN_IN))

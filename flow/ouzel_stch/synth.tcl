@@ -28,7 +28,9 @@ foreach file $rtl_files {
   }
 }
 
-read_slang --top $design {*}$rtl_files
+# Parsing on several threads changes the order of the netlist, and ABC maps
+# a reordered netlist differently, so slang parses on one thread.
+read_slang -j 1 --top $design {*}$rtl_files
 hierarchy -check -top $design
 
 # ----------------------------------------------------------------------------
