@@ -53,3 +53,31 @@ utilization at the floorplan    53.7 %
 The floorplan of run full-1 is built on this outline from the frozen
 netlist. The floorplan script derives the outline from the netlist's area
 each time, so a netlist of the same area gives the same outline.
+
+3. Repeatable synthesis
+=======================
+
+The frozen RTL did not synthesize to the same netlist twice. Six runs of
+commit e2c7638's RTL gave 57,741 to 58,627 cells, among them the 57,867
+above and the 58,226 of run full-2. Every Yosys statistic before ABC was equal, but the order of
+the netlist handed to ABC was not, and ABC maps a reordered netlist
+differently. The order depends on slang parsing on several threads and on
+Yosys ordering some objects by address. From commit 8811444 on, slang
+parses on one thread and ``make synth`` runs Yosys under ``setarch -R``,
+and two runs then gave byte-equal netlists. The table below gives that
+netlist and the outline the floorplan script derives from it
+(``make synth floorplan`` of commit 8811444, build folders synth_c1 and
+synth_c2).
+
+==============================  ==========================
+Figure                          Value
+==============================  ==========================
+cells, with the SRAMs           58,354
+standard-cell area              7,813.8 um2
+SRAM area (9 macros)            5,969.0 um2
+die                             136.890 x 192.240 um
+core                            134.730 x 190.080 um
+utilization at the floorplan    53.8 %
+==============================  ==========================
+
+Run full-2 (commit 5176e36) was started before this change.
