@@ -11,8 +11,7 @@ is at SS with the signed-off SDC (5 % derate, 27 ps setup and 8 ps hold
 uncertainty) and ideal clocks until a clock tree is built, propagated
 clocks after it. Hold is at SS before the tree and at SS / FF after it.
 Overflow is the global-route estimate that placement reports, or the
-global route itself. DRC has not been run yet, because no run has finished
-detailed routing.
+global route itself. DRC is the sign-off count on the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +106,13 @@ detailed routing.
      - not run
      - 65,958 cells, 9,486.6 um2, 61.0 %
      - full_first.rst
+   * - full-2
+     - 5176e36, final stage of bb3ab34
+     - sign-off (make signoff, clean checkout)
+     - -35.2
+     - -1,399
+     - +18.3 / +2.9
+     - 0
+     - 0
+     - 65,926 cells, 9,498 um2, 60.9 %
+     - full_second.rst
