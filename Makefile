@@ -173,6 +173,16 @@ views: $(VIEWS_IN)
 	cp $(SDC) $(VIEWS_DIR)/
 	VIEW=check tclsh $(BLOCK)/views.tcl 2>&1 | tee $(VIEWS_LOGS)/views_check.log
 
+# The block's mean register arrival at each corner, from the sign-off run
+# that made the committed views. The top's virtual clocks take it where
+# that run's report is not built, as in CI.
+CLOCK_REPORT ?= build/signoff/ouzel_stch/report.json
+CLOCK_RUN    ?= $(error set CLOCK_RUN to the run that made the views)
+
+.PHONY: views-clock
+views-clock:
+	tclsh flow/scripts/clock_arrival.tcl $(CLOCK_REPORT) views/$(DESIGN)_clock.json $(CLOCK_RUN)
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -190,6 +200,10 @@ early: $(EARLY_DB)
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 	signoff run signoff/ouzel_top.toml --only lock,design --out build/signoff/ouzel_top_ci
+	TOP_BUILD_DIR=build/ouzel_top_ci yosys -q -c flow/ouzel_top/synth.tcl
+	signoff run signoff/ouzel_top.toml --early build/ouzel_top_ci/synth.v \
+	  -D top_build=build/ouzel_top_ci -D block_report=views/$(DESIGN)_clock.json \
+	  --out build/signoff/ouzel_top.early
 	$(MAKE) ci-place
 	$(MAKE) early EARLY_DB=$(BUILD)/3_1_global.odb
 
