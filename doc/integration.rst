@@ -13,10 +13,13 @@ it from above. The integration level ouzel_top places the macro in a ring
 of port buffers and is signed off as a level of its own, with the block as
 a hardened macro.
 
-Measured figures in this chapter come from run top-3 unless another run is
-named. top-3 is ouzel_top built and signed off on the views committed
-under views/, which ``make views`` wrote from the final database of run
-full-4, whose sign-off of ouzel_stch passed (runs/closure_second.rst).
+Measured figures in this chapter come from run top-4 unless another run is
+named. top-4 is the integration level of run full-5, ``make signoff`` from
+a clean checkout of commit 31ecd5d (runs/release.rst). It is built and
+signed off on the views committed under views/, which full-5's ``make
+views`` rebuilt byte for byte from its final database, and full-5's
+sign-off of ouzel_stch passed. The figures of top-4 equal those of top-3
+(runs/closure_second.rst).
 The top's own sign-off is open only on its drop check, a listed tool
 limit (section 4.3).
 
@@ -80,10 +83,10 @@ sign-off as ``block_views``, ``block_gds`` and ``block_report``.
 ============
 
 The block is placed unrotated in a ring of port buffers. The figures of
-top-3 are listed below.
+top-4 are listed below.
 
 ======================  =====================================================
-Item                    top-3
+Item                    top-4
 ======================  =====================================================
 ring width              5.184 um, 96 sites, a whole number of M4 and M5
                         pitches
@@ -112,7 +115,7 @@ The pins are placed by interface and edge as the specification requires
 the lens groups cover. Pins on the west and east edges are on M4, and pins
 on the north and south edges on M5. The table below gives each group with
 the span of its pin centres along its edge, measured from the block's
-south-west corner on the views of top-3.
+south-west corner on the views of top-4.
 
 ==============  =====  ======  =====  ========================
 Ports           Pins   Edge    Layer  Span (um)
@@ -177,11 +180,11 @@ block       its M8 feed points               its cells              2.0 %
 top         its supply pins                  the block's M7 pins    1.0 %
 ==========  ===============================  =====================  ======
 
-4.3 Figures of top-3
+4.3 Figures of top-4
 --------------------
 
-top-3 draws 98.2 mW in all, in which the block counts with the 97.60 mW of
-full-4's sign-off report. The sign-off drop check fails, because its solver puts
+top-4 draws 98.2 mW in all, in which the block counts with the 97.60 mW of
+full-5's sign-off report. The sign-off drop check fails, because its solver puts
 the block's whole current on one node of each M7 strap at the block's
 centre, and most of what it reads is in the block's own M7. The project's
 mesh drop (``make top-mesh-drop``) spreads the block's current evenly over
@@ -197,7 +200,7 @@ VSS     5.58 %            0.280 % (1.96 mV)       1.0 %
 
 The ir check is listed as a tool limit in the pending list, with the mesh
 drop standing in for it. The block's own drop with the same feed points is
-0.97 % (6.8 mV) against its 2.0 %, in full-4, so the two levels together
+0.97 % (6.8 mV) against its 2.0 %, in full-5, so the two levels together
 take about 1.25 % of the 3 % rail budget.
 
 5. Timing
@@ -209,7 +212,7 @@ take about 1.25 % of the 3 % rail budget.
 ``clk`` (889 ps) and ``apb_clk`` (5 ns) are asynchronous, and both run at
 10 ns from the tester in shift mode. ``clk`` enters at the middle of the
 south edge and ``apb_clk`` on the west edge. The block's trees are inside
-the views, so the top drives each clock pin directly. In top-3 each has one
+the views, so the top drives each clock pin directly. In top-4 each has one
 BUFx12 and nothing more.
 
 5.2 Reference of the port budgets
@@ -223,7 +226,7 @@ so its SDCs count the budgets from virtual clocks ``clk_outside`` and
 register arrival at the session's corner, read from the figures
 ``clock_arrival_CLOCK_MODE_CORNER_ns`` of the block's own sign-off report.
 A session that reads these SDCs must hold one corner. The arrivals that
-top-3 used, from full-4's report, are listed below. Shift mode has the
+top-4 used, from full-5's report, are listed below. Shift mode has the
 same figures.
 
 ======  ===========  ===============
@@ -237,7 +240,7 @@ FF      219.9        77.1
 5.3 Port budgets and margins
 ----------------------------
 
-The functional budgets are listed below with the worst slack of top-3 at
+The functional budgets are listed below with the worst slack of top-4 at
 each port group, setup at SS and hold at FF, as ``make top-port-margins``
 writes them (build/ouzel_top/reports/port_margins_ss.txt and
 port_margins_ff.txt). Each budget is the maximum delay outside the block,
@@ -268,11 +271,11 @@ have 3000 ps and every other port keeps its functional budget. The 30 tied
 outputs have no arc in the views and are held at their tied values by
 case analysis.
 
-5.4 Sign-off of top-3
+5.4 Sign-off of top-4
 ---------------------
 
-The whole sign-off run of top-3 gave SIGNOFF OPEN: 27 checks passed, among
-them sdc, slack, clocks, electrical, constrained, exceptions, levels,
+The whole sign-off run of top-4 gave SIGNOFF OPEN: 28 checks passed, among
+them sdc, slack, clocks, electrical, constrained, exceptions, levels, record,
 macros, grid, routing, drc and lvs on the merged GDS, and ir is open under
 its listed tool limit (section 4.3). The worst setup slack is +36.4 ps at
 SS on ``desc_valid`` and the worst hold slack +30.1 ps at FF on
@@ -282,7 +285,7 @@ The top is timed by the block's Liberty as given, so its slack leaves out
 the paths inside the block, and sign-off does not judge whether the two
 levels' budgets agree. ``make flat-timing`` times both levels flat in both
 modes at SS and FF, the block's netlist and SPEF under ``u_stch``. In run
-flat-3 register-to-register slack equals the block's sign-off within
+flat-4 register-to-register slack equals the block's sign-off within
 3.0 ps and port slack agrees with the top's within the ring's delay. The
 reset comparison differs: the top times ``rst_n`` against the block's
 Liberty arc, 1.150 / 1.058 ns at SS / FF, while the flat netlist times the
@@ -352,4 +355,4 @@ for the standard cells and a derated typical model for the nine SRAMs.
 Every timing figure of the block, and of the top that is timed through its
 views, rests on that model and is an estimate. In this chapter these are
 the arcs of the three Liberty views, the clock arrivals in 5.2 and the
-margins and slacks of top-3 in 5.3 and 5.4.
+margins and slacks of top-4 in 5.3 and 5.4.

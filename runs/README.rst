@@ -256,3 +256,44 @@ global route itself. DRC is the sign-off count on the GDS.
      - not run
      - 62,409 cells at full-3's places, 2 orientations differ
      - closure_second.rst
+   * - ir-1
+     - ec482ee, abstract edited outside the repository
+     - ouzel_top rebuilt on an abstract with one port for each M7 strap,
+       power and ir only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - drop 4.36 % / 5.58 %, as on the committed abstract
+     - release.rst
+   * - full-5
+     - 31ecd5d
+     - sign-off (make signoff, clean checkout)
+     - +3.1
+     - 0
+     - +22.3 / +8.7
+     - 0
+     - 0
+     - SIGNOFF PASS; 57,972 synthesized cells, 64,709 placed, 60.7 %
+     - release.rst
+   * - top-4
+     - 31ecd5d
+     - ouzel_top sign-off in full-5, on the committed views
+     - +36.4
+     - 0
+     - +30.1 (FF)
+     - -
+     - 0
+     - SIGNOFF OPEN (ir, a listed tool limit)
+     - release.rst
+   * - flat-4
+     - 31ecd5d
+     - flat timing of full-5 and top-4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24 of 28 comparisons within bound, reset listed
+     - release.rst
