@@ -58,6 +58,12 @@ the routed database (runs/release/own_checks_full5.txt).
     shift: 8 passed, 0 failed
     four_state: PASS, 571 samples
 
+The same build folder was then signed off with the release bars
+(``signoff run signoff/ouzel_stch.toml --release -j 6``), which allow
+nothing open, and gave SIGNOFF PASS with the same 30 checks
+(runs/release/signoff_full5_release.txt). The integration level was not
+run with them, because its ir item is open.
+
 The integration level gave SIGNOFF OPEN with 28 checks passed, levels and
 record among them, and ir open under its listed tool limit
 (runs/release/signoff_top4.txt). Its own mesh drop passed with 0.272 % on
