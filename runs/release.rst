@@ -175,10 +175,14 @@ flat timing, four sessions       124
 7. Not run or not checked
 =========================
 
-* The ECO stage's second round did not run in full-5 and has not run
-  anywhere. It is started from the first round's session, which held
-  28 GB during its detailed route. The machine has 47 GB, so the second
-  round's own detailed route may not fit beside it.
+* The ECO stage's second round did not run in full-5. At 31ecd5d it is
+  started from the first round's session, which held 28 GB during its
+  detailed route. The machine has 47 GB, so the second round's own
+  detailed route may not fit beside it. After 1.0, make starts the second
+  round in a session of its own once the first has ended. Its entry was
+  tried on a copy of full-5's first-round database with ``ECO_ROUND=2``:
+  it read +3.1 ps and +8.7 ps of hold, found nothing to repair and
+  copied the database in 106 s of extraction and timing.
 * The drc check ran the kit's deck on 56 of the die's 280 windows, as the
   command draws them, and does not judge 21,539 markers in 14 rules that
   stock blocks also break.

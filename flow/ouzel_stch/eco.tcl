@@ -104,9 +104,9 @@ proc write_eco_summary {before after cells nets markers_before markers_after} {
 # ----------------------------------------------------------------------------
 # Routed database and parasitics
 # ----------------------------------------------------------------------------
-# A round that leaves a violation starts one more on its own database, up
-# to eco_rounds. The routed round loses a few ps against the repair on
-# extracted parasitics, and the next round repairs that remainder.
+# A round that leaves a violation is followed by one more on its own
+# database, up to eco_rounds. The routed round loses a few ps against the
+# repair on extracted parasitics, and the next round repairs that remainder.
 set eco_rounds 2
 set eco_round 1
 if {[info exists ::env(ECO_ROUND)]} {
@@ -430,10 +430,11 @@ if {$markers_after > 0} {
   error "eco.tcl: detailed routing left $markers_after DRC markers, see $drc_file and $saved_stage.odb"
 }
 
+# The next round runs in a session of its own, started by make once this
+# one has ended, because a round's detailed route held 28 GB in full-5 and
+# two of them do not fit in this machine's memory.
 if {[violates $after] && $eco_round < $eco_rounds} {
-  puts "eco.tcl: round $eco_round leaves a violation, round [expr {$eco_round + 1}] starts on $eco_to.odb"
-  set ::env(ECO_ROUND) [expr {$eco_round + 1}]
-  exec openroad -no_init -exit $block_dir/eco.tcl >@ stdout 2>@ stderr
+  puts "eco.tcl: round $eco_round leaves a violation, round [expr {$eco_round + 1}] follows on $eco_to.odb"
 } else {
   file copy -force $build_dir/$eco_to.odb $build_dir/5_3_eco.odb
   puts "eco.tcl: 5_3_eco.odb is $eco_to.odb"
