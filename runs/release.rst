@@ -87,8 +87,8 @@ stage on those of full-4, which ran the ECO stage with its margin on
 full-3's routed database. The views are byte for byte the committed ones,
 and the final layout picture (runs/final.png) is the same file. rep-1, a
 second placement of full-3's floorplan, had swapped two flip-flop
-orientations (runs/closure_second.rst, section 10). That run was not
-repeated, so its cause is still open.
+orientations (runs/closure_second.rst, section 10). Section 8 gives the
+cause.
 
 The table below compares the stages.
 
@@ -188,4 +188,37 @@ flat timing, four sessions       124
   stock blocks also break.
 * Every timing, power and drop figure rests on the typical-only fakeram
   Liberty with the 10 % derate, so it is an estimate.
-* The cause of rep-1's two swapped orientations was not investigated.
+* The placement is not repeatable (section 8), so a clean checkout may
+  end a few ps away from full-5.
+
+8. Placement repetition (full-6)
+================================
+
+full-6 is ``make signoff`` from a clean checkout of acd4fbe, which
+changes only the ECO stage. Its placement differs from full-5's in the
+orientation of three pass-through flip-flops, the same two as in rep-1 and
+one more, with every cell in the same place and the same placement slack
+(+20.9 / +11.6 ps). The tree then inserted 385 hold buffers where full-5
+inserted 393.
+
+::
+
+    full-5  u_passthru.passthru_s1_data\[162\]_reg 4212 32130 MX SDFHx1_ASAP7_75t_L
+    full-6  u_passthru.passthru_s1_data\[162\]_reg 4212 32130 R180 SDFHx1_ASAP7_75t_L
+    full-5  u_passthru.passthru_s1_data\[163\]_reg 4104 32670 R180 SDFHx1_ASAP7_75t_L
+    full-6  u_passthru.passthru_s1_data\[163\]_reg 4104 32670 MX SDFHx1_ASAP7_75t_L
+    full-5  u_passthru.passthru_s2_data\[49\]_reg 129006 22950 R180 SDFHx1_ASAP7_75t_L
+    full-6  u_passthru.passthru_s2_data\[49\]_reg 129006 22950 MX SDFHx1_ASAP7_75t_L
+
+The orientations come from ``optimize_mirroring`` at the end of the
+placement stage. It orders the nets by their wire length alone, from a
+table keyed by the nets' addresses, so nets of equal length are taken in
+an order that changes from one process to the next, and the greedy
+mirroring follows that order. The OpenROAD pull request "dpl: make
+optimize_mirroring deterministic" describes this and breaks the ties by
+net id. The installed OpenROAD behaves as before that change; its source
+was not read. All three flip-flops are in the pass-through, whose many
+nets of the same shape make ties likely. The flow was not changed for it
+here. Running the stage with
+address randomisation off, or without ``optimize_mirroring``, would make
+it repeat, and either changes the layout, so it needs a run of its own.
