@@ -297,3 +297,14 @@ global route itself. DRC is the sign-off count on the GDS.
      - -
      - 24 of 28 comparisons within bound, reset listed
      - release.rst
+   * - full-6
+     - acd4fbe
+     - sign-off (make signoff, clean checkout), stopped in the ECO stage
+     - -30.3 (ECO round 1)
+     - -104.1
+     - +22.7 / +9.9
+     - 0
+     - not run
+     - ECO round 1 worse than its start (-11.4 ps), round 2 stopped by
+       RSZ-0074
+     - release.rst

@@ -195,7 +195,8 @@ flat timing, four sessions       124
 ================================
 
 full-6 is ``make signoff`` from a clean checkout of acd4fbe, which
-changes only the ECO stage. Its placement differs from full-5's in the
+changes only how the ECO stage's second round is started. It failed in
+the ECO stage (section 9). Its placement differs from full-5's in the
 orientation of three pass-through flip-flops, the same two as in rep-1 and
 one more, with every cell in the same place and the same placement slack
 (+20.9 / +11.6 ps). The tree then inserted 385 hold buffers where full-5
@@ -222,3 +223,42 @@ nets of the same shape make ties likely. The flow was not changed for it
 here. Running the stage with
 address randomisation off, or without ``optimize_mirroring``, would make
 it repeat, and either changes the layout, so it needs a run of its own.
+
+9. ECO stage of full-6
+======================
+
+The different orientations carried through. full-6's detailed route
+needed three stubborn-tile passes more than full-5's to clear its last two
+spacing markers (2,976 s against 2,224 s), and its ECO stage started
+from -11.4 ps of setup at SS (TNS -42.1 ps) where full-5's started from
+-7.9 ps. The first round changed 122 cells and rerouted 359 nets, and
+ended worse, at -30.3 ps (TNS -104.1 ps, 21 endpoints). Its worst path
+runs through a buffer that the repair cloned, clone11850, whose stage
+takes 213 ps for a load of 8 fF, so its wire is long: the repair judged
+the clone on the old parasitics, and the clone's legal place or its new
+route is far from its loads. This was read from the path only, and the
+clone's place and wire were not inspected.
+
+::
+
+    4    8.0   45.5  213.3  828.2 v clone11850/Y (BUFx4_ASAP7_75t_R)
+                             -30.3   slack (VIOLATED)
+
+The second round then started in a session of its own, as acd4fbe
+intends, and read the same -30.3 ps. Its repair_timing stopped at once
+with RSZ-0074 on a net of the first round's database, whose global-route
+guides no longer match its wires, and make stopped with status 2 at
+136 minutes.
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_cache0.cache_d_pf_row_a\[15\]_reg/QN' and net '_002689_' at grid (59565, 100605): found route to 1 pins, expected 3
+    make: *** [Makefile:137: build/ouzel_stch/5_3_eco.odb] Error 1
+
+Three things follow and are open. A clean checkout of 1.0 need not
+reproduce full-5, because its first ECO round is the same and can end as
+full-6's did. The repair lets gate cloning place new drivers without
+judging their new wires. The second round needs global-route guides that
+match the first round's wires, for example from a global route of the
+whole database ahead of its repair. None of these was tried in this
+session.
