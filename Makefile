@@ -11,7 +11,10 @@ BUILD    := build/$(DESIGN)
 BLOCK    := flow/$(DESIGN)
 LOGS     := $(BUILD)/logs
 REPORTS  := $(BUILD)/reports
-OPENROAD := openroad -no_init -exit
+# Yosys and OpenROAD order some objects by their address, so a stage
+# repeats exactly only with address randomization turned off.
+NO_ASLR  := $(shell setarch -R true > /dev/null 2>&1 && echo setarch -R)
+OPENROAD := $(NO_ASLR) openroad -no_init -exit
 export BUILD_DIR := $(BUILD)
 SIGNOFF  := signoff run signoff/$(DESIGN).toml
 
@@ -72,12 +75,8 @@ gds:       $(BUILD)/final.gds
 $(BUILD)/synth.inputs: FORCE
 	$(call record_inputs,$@,$(SYNTH_IN))
 
-# Yosys orders some objects by their address, so synthesis repeats exactly
-# only with address randomization turned off.
-NO_ASLR := $(shell setarch -R true > /dev/null 2>&1 && echo setarch -R)
-
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
-	@[ -n "$(NO_ASLR)" ] || echo "synthesis: setarch -R is refused here, so the netlist may differ from run to run"
+	@[ -n "$(NO_ASLR)" ] || echo "flow: setarch -R is refused here, so the stages may differ from run to run"
 	$(call run_logged,1_synth,$(NO_ASLR) yosys -c $(BLOCK)/synth.tcl)
 
 $(BUILD)/floorplan.inputs: FORCE | $(BUILD)/synth.v

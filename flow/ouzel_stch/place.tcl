@@ -83,8 +83,12 @@ step_done repair_design
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -verbose
 step_done repair_timing
+# optimize_mirroring is left out. The installed command takes nets of equal
+# wire length in the order of their addresses, so full-6 flipped three
+# pass-through flip-flops against full-5 from the same inputs, and the
+# layouts diverged from there (OpenROAD pull request "dpl: make
+# optimize_mirroring deterministic").
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
