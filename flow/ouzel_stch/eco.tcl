@@ -186,17 +186,46 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The repair keeps the extracted parasitics of the nets that it leaves
+# alone and must estimate those that it changes. On a routed database
+# repair_timing sets the parasitics source to detailed routing, under which
+# the installed resizer estimates no changed net (OpenROAD issue "RSZ:
+# extract parasitics for repair timing and repair design inside rsz
+# code"): a net keeps its extracted network, and a pin that the repair
+# adds to it has no wire. In full-6 the first round hung three cloned
+# buffers on net4862, 55 um beyond its driver, saw 0.0 ps of wire and
+# 44 ps of slew at clone11850/A, judged the round at +10.1 ps and reached
+# -30.3 ps once routed, with 92 ps of wire and 276 ps of slew there.
+# Global routes do not serve as the source either: on full-6's routed
+# database the repair cannot trace more than a dozen nets on them
+# (RSZ-0074, which also stopped that run's second round on _002689_). So
+# each changed net is estimated on its Steiner tree with the layer RC of
+# setup.tcl, as in the placement stage, and repair_timing is kept from
+# setting the source back for as long as the repair runs. The global
+# router runs incrementally beside it for the guides of the changed nets.
 global_route -start_incremental
+
+proc repair_on_estimated_wires {command} {
+  est::set_parasitics_src placement
+  rename ::design_is_routed ::eco_design_is_routed
+  proc ::design_is_routed {args} { return 0 }
+  set failed [catch {uplevel #0 $command} message options]
+  rename ::design_is_routed {}
+  rename ::eco_design_is_routed ::design_is_routed
+  return -options $options $message
+}
+
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_on_estimated_wires repair_design
 set_case_analysis 0 [get_ports scan_en]
 # Rerouting the changed nets moves slack by a few ps: in full-3 the repair
 # reached +1.7 ps on the extracted parasitics and the routed round -2.7 ps
 # (u_cache0.cache_d_p11[12] to u_bilinear.bilinear_b1_bot[18]). The margin
 # is kept here and not in setup.tcl, which every stage reads.
 set eco_setup_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_hold_all_modes
+repair_on_estimated_wires \
+  [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100]
+repair_on_estimated_wires repair_hold_all_modes
 step_done repair
 
 # Unchanged cells stay locked while the placer runs, and only new and
@@ -368,6 +397,9 @@ set cells_changed [expr {[llength $changed] + $removed}]
 puts "eco.tcl: $cells_changed cells new, resized, moved or removed, [dict size $dirty] nets to route again\
   ($cut_at_pins of them cut at a pin)"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+# What the repair expects, extracted parasitics on the kept nets and
+# estimated ones on the changed nets, for comparison with the routed figures
+print_slack_summary eco_expected_round$eco_round $stage_corners
 step_done global_route
 
 # ----------------------------------------------------------------------------
