@@ -186,23 +186,13 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The repair keeps the extracted parasitics of the nets that it leaves
-# alone and must estimate those that it changes. On a routed database
-# repair_timing sets the parasitics source to detailed routing, under which
-# the installed resizer estimates no changed net (OpenROAD issue "RSZ:
-# extract parasitics for repair timing and repair design inside rsz
-# code"): a net keeps its extracted network, and a pin that the repair
-# adds to it has no wire. In full-6 the first round hung three cloned
-# buffers on net4862, 55 um beyond its driver, saw 0.0 ps of wire and
-# 44 ps of slew at clone11850/A, judged the round at +10.1 ps and reached
-# -30.3 ps once routed, with 92 ps of wire and 276 ps of slew there.
-# Global routes do not serve as the source either: on full-6's routed
-# database the repair cannot trace more than a dozen nets on them
-# (RSZ-0074, which also stopped that run's second round on _002689_). So
-# each changed net is estimated on its Steiner tree with the layer RC of
-# setup.tcl, as in the placement stage, and repair_timing is kept from
-# setting the source back for as long as the repair runs. The global
-# router runs incrementally beside it for the guides of the changed nets.
+# On a routed database repair_timing switches the parasitics source to
+# detailed routing, under which the installed resizer estimates no net that
+# it changes, so a pin that it adds has no wire (clone11850 in full-6). The
+# changed nets are estimated on their Steiner trees instead, and the others
+# keep their extracted parasitics. The global routes of this database
+# cannot serve, because the repair fails to trace many nets on them
+# (RSZ-0074).
 global_route -start_incremental
 
 proc repair_on_estimated_wires {command} {
@@ -397,8 +387,7 @@ set cells_changed [expr {[llength $changed] + $removed}]
 puts "eco.tcl: $cells_changed cells new, resized, moved or removed, [dict size $dirty] nets to route again\
   ($cut_at_pins of them cut at a pin)"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-# What the repair expects, extracted parasitics on the kept nets and
-# estimated ones on the changed nets, for comparison with the routed figures
+# expected figures, for comparison with the routed ones
 print_slack_summary eco_expected_round$eco_round $stage_corners
 step_done global_route
 
