@@ -308,3 +308,27 @@ global route itself. DRC is the sign-off count on the GDS.
      - ECO round 1 worse than its start (-11.4 ps), round 2 stopped by
        RSZ-0074
      - release.rst
+   * - place-rep-2
+     - acd4fbe with the placement script of 84a6719, on full-6's
+       floorplan database
+     - placement twice, without optimize_mirroring and under setarch -R
+     - +21.1 (placement)
+     - 0
+     - +11.6
+     - -
+     - not run
+     - the two databases byte-identical
+     - repeatable.rst
+   * - eco-p1 to eco-p3
+     - acd4fbe with the ECO script of 5f6b52b (eco-p3) and two earlier
+       forms, on full-6's routed database
+     - ECO round 1 up to the repair, three parasitics sources for the
+       changed nets
+     - +10.2 expected (Steiner trees)
+     - 0
+     - +12.0 (FF) expected
+     - -
+     - not run
+     - detailed-routing source sees no wire on changed nets; global-route
+       source stopped by RSZ-0074; Steiner trees kept
+     - repeatable.rst
