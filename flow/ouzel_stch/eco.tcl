@@ -186,36 +186,27 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# On a routed database repair_timing switches the parasitics source to
-# detailed routing, under which the installed resizer estimates no net that
-# it changes, so a pin that it adds has no wire (clone11850 in full-6). The
-# changed nets are estimated on their Steiner trees instead, and the others
-# keep their extracted parasitics. The global routes of this database
-# cannot serve, because the repair fails to trace many nets on them
-# (RSZ-0074).
+# The repair keeps the extracted parasitics of every net it does not
+# rewire, and estimates no wire on a pin that it adds to a net, a limit of
+# the installed resizer on a routed database (OpenROAD issue "RSZ: extract
+# parasitics for repair timing and repair design inside rsz code"). So the
+# setup repair only swaps threshold voltages, sizes cells and swaps pins.
+# In full-6 a clone hung on net4862 saw no wire and the round went from
+# -11.4 to -30.3 ps. Steiner estimates of the changed nets did no better in
+# full-7, where a clone on the same net left a 234 ps stage once routed.
 global_route -start_incremental
-
-proc repair_on_estimated_wires {command} {
-  est::set_parasitics_src placement
-  rename ::design_is_routed ::eco_design_is_routed
-  proc ::design_is_routed {args} { return 0 }
-  set failed [catch {uplevel #0 $command} message options]
-  rename ::design_is_routed {}
-  rename ::eco_design_is_routed ::design_is_routed
-  return -options $options $message
-}
-
 unset_case_analysis [get_ports scan_en]
-repair_on_estimated_wires repair_design
+repair_design
 set_case_analysis 0 [get_ports scan_en]
+
 # Rerouting the changed nets moves slack by a few ps: in full-3 the repair
 # reached +1.7 ps on the extracted parasitics and the routed round -2.7 ps
 # (u_cache0.cache_d_p11[12] to u_bilinear.bilinear_b1_bot[18]). The margin
 # is kept here and not in setup.tcl, which every stage reads.
 set eco_setup_margin 10
-repair_on_estimated_wires \
-  [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100]
-repair_on_estimated_wires repair_hold_all_modes
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_hold_all_modes
 step_done repair
 
 # Unchanged cells stay locked while the placer runs, and only new and
@@ -247,12 +238,57 @@ step_done legalize
 # ----------------------------------------------------------------------------
 # A net whose pins changed or whose cells moved keeps its old wire unless
 # the wire is removed, and the router would leave it open.
+# A cell swapped to another threshold voltage in place keeps its wires
+# when both masters draw the same pins and the same routing obstructions,
+# as the kit's R, L and SL masters of one cell do.
+proc box_shape {box} {
+  set layer [$box getTechLayer]
+  set layer_name [expr {$layer eq "NULL" ? "via" : [$layer getName]}]
+  return [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc master_shapes {name} {
+  global master_shape_cache
+  if {![info exists master_shape_cache($name)]} {
+    set master [[ord::get_db] findMaster $name]
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [list [$mterm getName] [box_shape $box]]
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] in {ROUTING CUT}} {
+        lappend shapes [list OBS [box_shape $box]]
+      }
+    }
+    set master_shape_cache($name) [lsort $shapes]
+  }
+  return $master_shape_cache($name)
+}
+
 set changed {}
+set rewired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name]
-      || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells_before $name]} {
     lappend changed $inst
+    lappend rewired $inst
+    continue
+  }
+  lassign [dict get $cells_before $name] master_before location_before
+  if {$location_before ne [$inst getLocation]} {
+    lappend changed $inst
+    lappend rewired $inst
+  } elseif {$master_before ne $master} {
+    lappend changed $inst
+    if {[master_shapes $master_before] ne [master_shapes $master]} {
+      lappend rewired $inst
+    }
   }
 }
 set removed 0
@@ -262,7 +298,7 @@ dict for {name entry} $cells_before {
   }
 }
 set dirty [dict create]
-foreach inst $changed {
+foreach inst $rewired {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
