@@ -332,3 +332,26 @@ global route itself. DRC is the sign-off count on the GDS.
      - detailed-routing source sees no wire on changed nets; global-route
        source stopped by RSZ-0074; Steiner trees kept
      - repeatable.rst
+   * - full-7
+     - 84a6719 through the detailed route, ECO stage of b0312a1
+     - sign-off of ouzel_stch (make from a clean checkout, the ECO script
+       pulled in twice)
+     - +4.8
+     - 0
+     - +24.9 / +10.2
+     - 0
+     - 0
+     - SIGNOFF FAIL on clock slew only (76.9 ps at TT on one pin, listed);
+       57,972 synthesized cells, 64,558 placed, 60.6 %; views committed
+       in 35e8a78
+     - repeatable.rst
+   * - full-8
+     - 2bcf6f0, b0312a1 pulled in before its ECO stage
+     - make from a clean checkout to repeat full-7
+     - see record
+     - -
+     - -
+     - 0
+     - not run
+     - synthesis to detailed route byte-identical to full-7
+     - repeatable.rst

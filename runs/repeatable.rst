@@ -75,9 +75,10 @@ Two sources were tried in its place, on the same database:
   changed nothing.
 * Steiner trees with the layer RC of setup.tcl (eco-p3), the source of
   the placement stage. The extracted parasitics of every other net stay
-  in place. This is what commit 5f6b52b keeps: the ECO script sets the
-  source to placement and keeps ``repair_timing`` from setting it back
-  for as long as the repair runs.
+  in place. Commit 5f6b52b took this source: the ECO script set the
+  source to placement and kept ``repair_timing`` from setting it back
+  for as long as the repair ran. Section 3 shows that it did not hold
+  up on full-7.
 
 The rounds on full-6's routed database compare as follows. Both start
 from -11.4 ps (TNS -42.1 ps, 22 endpoints) and hold of +6.5 ps at FF.
@@ -106,3 +107,85 @@ optimistic, as the 10 ps setup margin of the round allows for.
 The ECO log now prints the expected figures (``eco_expected_round1``)
 after the repair and before the detailed route, for comparison with the
 routed ones.
+
+3. ECO rounds of full-7 on Steiner estimates
+============================================
+
+full-7 is ``make`` from a clean checkout of 84a6719 through the detailed
+route, with the ECO script of 4646f8c pulled in before the ECO stage
+(section 4 gives its other figures). Its routed database started the
+ECO stage at -17.7 ps (TNS -146.4 ps, 50 endpoints) and hold of +1.5 ps
+at FF. The two rounds on Steiner estimates of the changed nets ended as
+follows.
+
+==========================  ====================  ====================
+Figure                      round 1               round 2
+==========================  ====================  ====================
+setup WNS at SS, before     -17.7 ps              -2.9 ps
+expected after the repair   +10.2 ps              +10.0 ps
+setup WNS at SS, routed     -2.9 ps               -8.7 ps
+setup TNS at SS, routed     -4.6 ps               -15.4 ps
+hold WNS at FF, routed      +11.2 ps              +11.3 ps
+cells changed               239                   41
+nets routed again           602                   162
+detailed route              1,829 s, 0 markers    1,512 s, 0 markers
+==========================  ====================  ====================
+
+The second round cloned one gate, clone11794, onto net4862, the same
+BUFx10 net of 53 loads and about 70 um that misled full-6's first round,
+at its far end (59.4, 146.3 um). Once routed, the stage from place4863
+to _096112_ took 234.5 ps::
+
+    53   57.9   40.6   39.4  612.2 v place4863/Y (BUFx10_ASAP7_75t_L)
+     2    1.8   35.4  234.5  846.6 v _096112_/Y (OA211x2_ASAP7_75t_R)
+    ...
+                              -8.7   slack (VIOLATED)
+
+The Steiner estimate misses most of that wire, because the router takes
+M2 and M3 with their detours where the estimate takes the layer RC of
+setup.tcl on a straight tree. With clones and buffers the rounds do not
+converge. Commit b0312a1 therefore lets the setup repair swap threshold
+voltages, size cells and swap pins only, under the tool's own source,
+which keeps every extracted net as it is. A cell swapped in place to a
+master whose pins and routing obstructions are the same (the R, L and SL
+masters of one cell differ only in their implant layers) keeps its wires,
+so only sized and new cells have their nets routed again.
+
+4. full-7 and full-8
+====================
+
+full-7 started as ``make`` from a clean checkout of 84a6719. The ECO
+script changed twice while it ran, and each time the new commit was
+pulled into the checkout before its ECO stage ran again from the same
+routed database, 5_2_route.odb. Stages before it read no file that those
+commits changed. Its final database is that of b0312a1's ECO round, and
+its views, committed in 35e8a78, come from that database.
+
+The sizing round of b0312a1 closed setup in one round:
+
+=============================  ============  ============
+Figure                         before        after
+=============================  ============  ============
+setup WNS at SS                -17.7 ps      +4.8 ps
+setup TNS at SS                -146.4 ps     0.0 ps
+hold WNS at SS                 +7.6 ps       +24.9 ps
+hold WNS at FF                 +1.5 ps       +10.2 ps
+cells changed                  -             266
+nets routed again              -             513
+detailed-route DRC markers     0             0
+=============================  ============  ============
+
+The repair resized 103 cells (70 threshold-voltage swaps, 33 sizes up)
+and swapped pins on 10, and the hold repair raised 177 endpoints from
++1.5 ps to its 12 ps margin at FF. It expected +10.0 ps at SS before the
+detailed route and measured +4.8 ps after it, so the round lost 5.2 ps
+to the new wires of its sized cells.
+
+full-8 is ``make`` from a clean checkout of 2bcf6f0, whose flow files
+equal 84a6719's, with b0312a1 pulled in before its ECO stage, run at the
+same 12 threads while full-7's ECO rounds were running. Its synthesized
+netlist, placement, clock tree and routed database 5_2_route.odb are
+byte-identical to full-7's, and so were full-7's synthesis and floorplan
+to full-5's. Its 5_1_grt.odb differs from full-7's by 40 bytes in its
+length, while every cell, place, orientation, net and global-route guide
+read from the two databases is the same.
