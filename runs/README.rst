@@ -345,6 +345,27 @@ global route itself. DRC is the sign-off count on the GDS.
        57,972 synthesized cells, 64,558 placed, 60.6 %; views committed
        in 35e8a78
      - repeatable.rst
+   * - top-5
+     - 35e8a78 on full-7's build
+     - ouzel_top sign-off on full-7's views
+     - +37.4
+     - 0
+     - +30.4 (FF)
+     - -
+     - 0
+     - SIGNOFF FAIL (levels, because the block's run failed; ir open, a
+       listed tool limit)
+     - repeatable.rst
+   * - flat-5
+     - 42806df on full-7's build
+     - flat timing of full-7 and top-5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24 of 28 comparisons within bound, reset listed
+     - repeatable.rst
    * - full-8
      - 2bcf6f0, b0312a1 pulled in before its ECO stage
      - make from a clean checkout to repeat full-7

@@ -189,3 +189,56 @@ byte-identical to full-7's, and so were full-7's synthesis and floorplan
 to full-5's. Its 5_1_grt.odb differs from full-7's by 40 bytes in its
 length, while every cell, place, orientation, net and global-route guide
 read from the two databases is the same.
+
+5. Sign-off of full-7, top-5 and flat-5
+=======================================
+
+``signoff run signoff/ouzel_stch.toml -j 3`` on full-7's build, with the
+views of 35e8a78 committed, gave SIGNOFF FAIL with 28 checks passed and
+clocks failed (runs/repeatable/signoff_full7.txt). rebuilt passed, and so
+did record against runs/signoff.csv, whose figures are full-5's, so the
+file was not written again. The one failing item is a clock pin's slew::
+
+    fail slew/func/TT: 76.902 ps (at most 60), u_cache0.cache_d_p00[5]_reg/CLK; 1 of 8963 pins over
+
+The register hangs on clknet_1_1__leaf_u_cache0.d_clk, whose other 16
+pins are the BUFx16f driver and 15 leaf buffers, 31 um west of the
+driver. clock_tree_synthesis put it there (4_1_tree.odb), and a timing
+session at TT reads 76.9 ps at that pin on the routed database before the
+ECO stage as after it. full-5's tree, on the mirrored placement, had no
+such pin. The item is listed in signoff/pending, which makes the level
+OPEN and not PASS. A fix in the clock stage, handing such a register to
+the nearest leaf buffer, was not tried in this session.
+
+Every own check passed on full-7's routed database
+(runs/repeatable/own_checks_full7.txt). The figures that differ from
+full-5 are listed below.
+
+=============================  ==========================  ==========================
+Figure                         full-5                      full-7
+=============================  ==========================  ==========================
+setup WNS at SS / TT / FF      +3.1 / +124.9 / +167.9 ps   +4.8 / +125.1 / +181.1 ps
+hold WNS at SS / TT / FF       +22.3 / +16.1 / +8.7 ps     +24.9 / +17.7 / +10.2 ps
+worst clock-pin slew at TT     38.6 ps                     76.9 ps
+mean clk arrival at SS         380.1 ps                    374.4 ps
+placed cells                   64,709                      64,558
+static IR drop                 0.97 %                      1.37 %
+power                          97.6 mW                     97.2 mW
+=============================  ==========================  ==========================
+
+top-5 is the integration level on full-7's views, built with ``make
+top-gds`` and signed off with ``make top-signoff`` and the block's report
+of the run above. It gave SIGNOFF FAIL: 26 checks passed, ir open under
+its listed tool limit (4.34 % / 5.56 %, mesh drop 0.271 % / 0.278 %), and
+levels failed because the block's run said FAIL
+(runs/repeatable/signoff_top5.txt). Its port margins are +37.4 ps of
+setup at SS on ``desc_valid`` and +30.4 ps of hold at FF on
+``apb_pwdata[11]`` (runs/repeatable/port_margins_top5.txt).
+
+flat-5, ``make flat-timing`` on full-7 and top-5, passed 24 of 28
+comparisons. Register-to-register slack equals the block's sign-off
+within 3.2 ps, and the four reset comparisons differ as in flat-4
+(runs/repeatable/flat_timing_flat5.txt).
+
+The block's sign-off was not run again with the clock-slew row listed, so
+its OPEN verdict and the top's levels check on it were not measured.
