@@ -368,11 +368,12 @@ global route itself. DRC is the sign-off count on the GDS.
      - repeatable.rst
    * - full-8
      - 2bcf6f0, b0312a1 pulled in before its ECO stage
-     - make from a clean checkout to repeat full-7
-     - see record
-     - -
-     - -
+     - make from a clean checkout to repeat full-7, to the GDS
+     - +4.8
+     - 0
+     - +24.9 / +10.2
      - 0
      - not run
-     - synthesis to detailed route byte-identical to full-7
+     - final database, DEF and netlist byte-identical to full-7, GDS
+       identical by layout comparison
      - repeatable.rst

@@ -188,7 +188,13 @@ netlist, placement, clock tree and routed database 5_2_route.odb are
 byte-identical to full-7's, and so were full-7's synthesis and floorplan
 to full-5's. Its 5_1_grt.odb differs from full-7's by 40 bytes in its
 length, while every cell, place, orientation, net and global-route guide
-read from the two databases is the same.
+read from the two databases is the same. full-8's ECO stage then took
+the same single round to +4.8 ps, and its 5_3_eco.odb, final.odb,
+final.def and final.v are byte-identical to full-7's. Its final.spef
+differs only in the date line, and its final.gds only in the stream's
+time stamps: KLayout's layout comparison finds the two layouts
+identical. full-8's views and sign-off were not run, since they read
+only these files.
 
 5. Sign-off of full-7, top-5 and flat-5
 =======================================
