@@ -277,7 +277,8 @@ The whole sign-off run of top-5 gave SIGNOFF FAIL: 26 checks passed, among
 them sdc, slack, clocks, electrical, constrained, exceptions, record,
 macros, grid, routing, drc and lvs on the merged GDS, ir is open under its
 listed tool limit (section 4.3), and levels failed because full-7's own
-sign-off run did not pass. The worst setup slack is +37.4 ps at SS on
+sign-off run did not pass. With the block's clock-slew item listed, the
+block's run is OPEN and the top's levels check open as well. The worst setup slack is +37.4 ps at SS on
 ``desc_valid`` and the worst hold slack +30.4 ps at FF on
 ``apb_pwdata[11]``. top-4 on the views of release 1.0 gave SIGNOFF OPEN,
 with levels passing.

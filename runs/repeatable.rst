@@ -246,5 +246,10 @@ comparisons. Register-to-register slack equals the block's sign-off
 within 3.2 ps, and the four reset comparisons differ as in flat-4
 (runs/repeatable/flat_timing_flat5.txt).
 
-The block's sign-off was not run again with the clock-slew row listed, so
-its OPEN verdict and the top's levels check on it were not measured.
+With the row listed, a whole sign-off run of the same build (``-j 6
+--out build/signoff/ouzel_stch_open``) gave SIGNOFF OPEN: 28 checks
+passed and clocks open. The top's levels check on that report
+(``--only levels``) is then open as well, listed at the block's level
+(runs/repeatable/signoff_full7_open.txt). The top's whole run was not
+repeated on it, so top-5's other 26 checks and its open ir stand as
+measured above.
