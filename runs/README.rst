@@ -341,7 +341,8 @@ global route itself. DRC is the sign-off count on the GDS.
      - +24.9 / +10.2
      - 0
      - 0
-     - SIGNOFF FAIL on clock slew only (76.9 ps at TT on one pin, listed);
+     - SIGNOFF FAIL on clock slew only (76.9 ps at TT on one pin), OPEN
+       with that row listed;
        57,972 synthesized cells, 64,558 placed, 60.6 %; views committed
        in 35e8a78
      - repeatable.rst
