@@ -49,6 +49,77 @@ if {$flow_start eq "tree"} {
   step_done clock_tree
 
   # --------------------------------------------------------------------------
+  # Registers on upper tree nets
+  # --------------------------------------------------------------------------
+  # The builder can leave a register on a net that otherwise drives only
+  # clock buffers. In full-7 u_cache0.cache_d_p00[5]_reg hung on the first
+  # level of u_cache0.d_clk beside 15 leaf buffers, 31 um from the BUFx16f
+  # that drives them, and its clock pin read 76.9 ps of slew at TT against
+  # 60 ps after routing. Such a register moves to the nearest buffer on the
+  # same net that drives registers itself, which gives it the depth of its
+  # siblings and a leaf net's slew. Clock gates on upper nets stay put.
+  proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  proc lower_stray_registers {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach net [$block getNets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set leaves {}
+      set strays {}
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL" && [drives_registers $output]} {
+            lappend leaves $inst $output
+          }
+        } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend strays $iterm
+        }
+      }
+      if {[llength $leaves] == 0} {
+        continue
+      }
+      foreach iterm $strays {
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        foreach {leaf output} $leaves {
+          lassign [$leaf getLocation] leaf_x leaf_y
+          set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $output
+            set best_leaf $leaf
+            set best_distance $distance
+          }
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+        puts [format "clock.tcl: %-40s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+          [$net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+      }
+    }
+    return $moved
+  }
+  puts "clock.tcl: [lower_stray_registers] registers moved off upper tree nets"
+  step_done stray_registers
+
+  # --------------------------------------------------------------------------
   # SRAMs on the register tree
   # --------------------------------------------------------------------------
   # Each SRAM gets a buffer of its own, driven from the net that feeds the
