@@ -223,10 +223,11 @@ tests are named as ``test=NAME`` with the bench run that carries them.
 
 The review of the integration plan gave the three findings below. Each fix
 is now part of the block's views or of the integration level ouzel_top,
-and each cover names the run that covers it. Run top-4 is ouzel_top on
-the committed views, which run full-5 (``make signoff`` from a clean
-checkout) rebuilt byte for byte and whose block sign-off passed, and
-flat-4 the flat timing of both (runs/release.rst).
+and each cover names the run that covers it. Run top-6 is ouzel_top on
+the committed views, which run full-9 rebuilt byte for byte and whose
+block sign-off passed, and flat-6 the flat timing of both
+(runs/release_second.rst). top-4, full-5 and flat-4 covered the same
+findings for release 1.0 (runs/release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -248,11 +249,11 @@ flat-4 the flat timing of both (runs/release.rst).
        the block's mean register arrival at each corner, read from the
        block's sign-off report, and the budgets are listed in the
        integration level's sign-off configuration (integration 5.2).
-     - The top's sign-off in top-4, both modes at SS, TT and FF, passed
-       slack with +36.4 ps of setup and +30.1 ps of hold, and the worst
+     - The top's sign-off in top-6, both modes at SS, TT and FF, passed
+       slack with +34.9 ps of setup and +30.2 ps of hold, and the worst
        slack of each port group is in the integration notes (5.3). Flat
-       timing in flat-4, both modes at SS and FF, agrees with the block's
-       sign-off within 3.0 ps register to register and with the top's
+       timing in flat-6, both modes at SS and FF, agrees with the block's
+       sign-off within 3.2 ps register to register and with the top's
        within the ring's delay at the ports; the reset arc differs and is
        listed (integration 5.4).
    * - T2
@@ -264,8 +265,8 @@ flat-4 the flat timing of both (runs/release.rst).
      - A TT Liberty written in its own one-corner session, committed with
        the others and held equal to the rebuilt one by [[rebuilt]]. The
        two SRAM kinds have [[macro]] entries at both levels.
-     - The top's whole sign-off run in top-4 ran timing, power and clocks
-       with the TT view and passed them. The block's sign-off in full-5
+     - The top's whole sign-off run in top-6 ran timing, power and clocks
+       with the TT view and passed them. The block's sign-off in full-9
        passed rebuilt, holding the committed LEF and the three Liberty
        files equal to the rebuilt ones.
    * - T3
@@ -276,7 +277,7 @@ flat-4 the flat timing of both (runs/release.rst).
      - medium
      - The ring's rails and straps are joined up to M8 and M9 on every
        side (integration 4.1).
-     - The grid check passed in top-4. The ir check is listed as a tool
+     - The grid check passed in top-6. The ir check is listed as a tool
        limit, because its solver puts the block's current at the block's
-       centre, and the project's mesh drop stands in for it with 0.272 %
-       on VDD and 0.280 % on VSS against 1.0 % (integration 4.3).
+       centre, and the project's mesh drop stands in for it with 0.271 %
+       on VDD and 0.278 % on VSS against 1.0 % (integration 4.3).

@@ -13,14 +13,13 @@ it from above. The integration level ouzel_top places the macro in a ring
 of port buffers and is signed off as a level of its own, with the block as
 a hardened macro.
 
-Measured figures in this chapter come from run top-5 unless another run is
-named. top-5 is the integration level built and run through sign-off on the
+Measured figures in this chapter come from run top-6 unless another run is
+named. top-6 is the integration level built and run through sign-off on the
 views committed under views/, which come from the final database of run
-full-7 (runs/repeatable.rst). Neither level is signed off at that state:
-the block's sign-off failed only on the clock slew of one register, now
-listed, and the top's levels check follows the block's run (section 5.4).
-The views of release 1.0 are those of full-5, and the top built on them is
-run top-4 (runs/release.rst).
+full-9 (runs/release_second.rst). The block is signed off in full-9
+(SIGNOFF PASS); the top's sign-off is OPEN on its listed ir tool limit
+(section 5.4). The views of release 1.0 are those of
+full-5, and the top built on them is run top-4 (runs/release.rst).
 
 1. Views
 ========
@@ -179,11 +178,11 @@ block       its M8 feed points               its cells              2.0 %
 top         its supply pins                  the block's M7 pins    1.0 %
 ==========  ===============================  =====================  ======
 
-4.3 Figures of top-5
+4.3 Figures of top-6
 --------------------
 
-top-5 draws 97.8 mW in all, in which the block counts with the 97.23 mW of
-full-7's sign-off report. The sign-off drop check fails, because its solver puts
+top-6 draws 97.8 mW in all, in which the block counts with the 97.22 mW of
+full-9's sign-off report. The sign-off drop check fails, because its solver puts
 the block's whole current on one node of each M7 strap at the block's
 centre, and most of what it reads is in the block's own M7. The project's
 mesh drop (``make top-mesh-drop``) spreads the block's current evenly over
@@ -199,7 +198,7 @@ VSS     5.56 %            0.278 % (1.95 mV)       1.0 %
 
 The ir check is listed as a tool limit in the pending list, with the mesh
 drop standing in for it. The block's own drop with the same feed points is
-1.37 % (9.6 mV) against its 2.0 %, in full-7 (0.97 % in full-5), so the
+1.37 % (9.6 mV) against its 2.0 %, in full-9 (0.97 % in full-5), so the
 two levels together take about 1.65 % of the 3 % rail budget.
 
 5. Timing
@@ -211,7 +210,7 @@ two levels together take about 1.65 % of the 3 % rail budget.
 ``clk`` (889 ps) and ``apb_clk`` (5 ns) are asynchronous, and both run at
 10 ns from the tester in shift mode. ``clk`` enters at the middle of the
 south edge and ``apb_clk`` on the west edge. The block's trees are inside
-the views, so the top drives each clock pin directly. In top-5 each has one
+the views, so the top drives each clock pin directly. In top-6 each has one
 BUFx12 and nothing more.
 
 5.2 Reference of the port budgets
@@ -225,21 +224,21 @@ so its SDCs count the budgets from virtual clocks ``clk_outside`` and
 register arrival at the session's corner, read from the figures
 ``clock_arrival_CLOCK_MODE_CORNER_ns`` of the block's own sign-off report.
 A session that reads these SDCs must hold one corner. The arrivals that
-top-5 used, from full-7's report, are listed below. Shift mode has the
+top-6 used, from full-9's report, are listed below. Shift mode has the
 same figures.
 
 ======  ===========  ===============
 Corner  clk (ps)     apb_clk (ps)
 ======  ===========  ===============
-SS      374.4        132.3
-TT      274.3        96.4
-FF      219.4        76.6
+SS      378.8        131.5
+TT      277.9        95.9
+FF      222.5        76.2
 ======  ===========  ===============
 
 5.3 Port budgets and margins
 ----------------------------
 
-The functional budgets are listed below with the worst slack of top-5 at
+The functional budgets are listed below with the worst slack of top-6 at
 each port group, setup at SS and hold at FF, as ``make top-port-margins``
 writes them (build/ouzel_top/reports/port_margins_ss.txt and
 port_margins_ff.txt). Each budget is the maximum delay outside the block,
@@ -250,18 +249,18 @@ project's, since the specification leaves them open.
 ================================  =========  ============  ===========  ==========
 Ports                             Clock      Budget (ps)   Setup (ps)   Hold (ps)
 ================================  =========  ============  ===========  ==========
-``pt_in_``                        clk        444           +46.1        +57.7
-``pt_out_``                       clk        400           +293.5       +47.3
-``m_axi_`` inputs                 clk        356           +87.4        +55.7
-``m_axi_`` outputs                clk        356           +84.4        +46.2
-``desc_data``, ``desc_valid``     clk        400           +37.4        +61.6
-``desc_ready``                    clk        400           +135.0       +140.7
-``pix_tready``                    clk        400           +43.9        +59.9
-``pix_`` outputs                  clk        400           +182.5       +64.5
-``apb_p`` inputs                  apb_clk    2000          +1959.2      +30.4
-``apb_p`` outputs                 apb_clk    2000          +2691.6      +63.2
-``scan_in``                       both       400, 2000     +117.0       +45.7
-``scan_out``                      both       400, 2000     +224.7       +60.2
+``pt_in_``                        clk        444           +42.6        +61.2
+``pt_out_``                       clk        400           +295.9       +44.7
+``m_axi_`` inputs                 clk        356           +78.8        +54.5
+``m_axi_`` outputs                clk        356           +98.3        +43.1
+``desc_data``, ``desc_valid``     clk        400           +34.9        +56.6
+``desc_ready``                    clk        400           +143.1       +135.5
+``pix_tready``                    clk        400           +40.1        +62.3
+``pix_`` outputs                  clk        400           +186.1       +62.4
+``apb_p`` inputs                  apb_clk    2000          +1978.5      +30.2
+``apb_p`` outputs                 apb_clk    2000          +2692.7      +63.7
+``scan_in``                       both       400, 2000     +122.5       +45.3
+``scan_out``                      both       400, 2000     +229.8       +67.1
 ================================  =========  ============  ===========  ==========
 
 Chains 0 to 6 of the scan ports count from ``clk_outside`` with 400 ps and
@@ -270,24 +269,23 @@ have 3000 ps and every other port keeps its functional budget. The 30 tied
 outputs have no arc in the views and are held at their tied values by
 case analysis.
 
-5.4 Sign-off of top-5
+5.4 Sign-off of top-6
 ---------------------
 
-The whole sign-off run of top-5 gave SIGNOFF FAIL: 26 checks passed, among
-them sdc, slack, clocks, electrical, constrained, exceptions, record,
-macros, grid, routing, drc and lvs on the merged GDS, ir is open under its
-listed tool limit (section 4.3), and levels failed because full-7's own
-sign-off run did not pass. With the block's clock-slew item listed, the
-block's run is OPEN and the top's levels check open as well. The worst setup slack is +37.4 ps at SS on
-``desc_valid`` and the worst hold slack +30.4 ps at FF on
-``apb_pwdata[11]``. top-4 on the views of release 1.0 gave SIGNOFF OPEN,
-with levels passing.
+The whole sign-off run of top-6 gave SIGNOFF OPEN: 27 checks passed, among
+them levels on full-9's passing run of the same GDS and RTL, sdc, slack,
+clocks, electrical, constrained, exceptions, record, macros, grid,
+routing, drc and lvs on the merged GDS, and ir is open under its listed
+tool limit (section 4.3). The worst setup slack is +34.9 ps at SS on
+``desc_valid`` and the worst hold slack +30.2 ps at FF on
+``apb_pwdata[11]``. top-4 on the views of release 1.0 also gave SIGNOFF
+OPEN, with levels passing.
 
 The top is timed by the block's Liberty as given, so its slack leaves out
 the paths inside the block, and sign-off does not judge whether the two
 levels' budgets agree. ``make flat-timing`` times both levels flat in both
 modes at SS and FF, the block's netlist and SPEF under ``u_stch``. In run
-flat-5 register-to-register slack equals the block's sign-off within
+flat-6 register-to-register slack equals the block's sign-off within
 3.2 ps and port slack agrees with the top's within the ring's delay. The
 reset comparison differs: the top times ``rst_n`` against the block's
 Liberty arc, 1.157 / 1.064 ns at SS / FF, while the flat netlist times the
@@ -357,4 +355,4 @@ for the standard cells and a derated typical model for the nine SRAMs.
 Every timing figure of the block, and of the top that is timed through its
 views, rests on that model and is an estimate. In this chapter these are
 the arcs of the three Liberty views, the clock arrivals in 5.2 and the
-margins and slacks of top-5 in 5.3 and 5.4.
+margins and slacks of top-6 in 5.3 and 5.4.

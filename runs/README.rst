@@ -378,3 +378,49 @@ global route itself. DRC is the sign-off count on the GDS.
      - final database, DEF and netlist byte-identical to full-7, GDS
        identical by layout comparison
      - repeatable.rst
+   * - full-9
+     - 1619b23
+     - make from a clean checkout to the GDS, then views and sign-off
+       of ouzel_stch
+     - +9.6
+     - 0
+     - +22.0 / +10.7
+     - 0
+     - 0
+     - SIGNOFF FAIL on rebuilt (views not yet committed) and on the
+       clock-slew row, under which nothing failed (slew 44.0 ps);
+       64,586 placed, 60.6 %
+     - release_second.rst
+   * - full-9
+     - 604be89 in the same checkout (views committed, no stage rebuilt)
+     - make signoff: both levels, own checks, flat timing; then
+       --record and --release of ouzel_stch
+     - +9.6
+     - 0
+     - +22.0 / +10.7
+     - 0
+     - 0
+     - SIGNOFF PASS of ouzel_stch in func and shift at SS, TT and FF;
+       every own check passed
+     - release_second.rst
+   * - top-6
+     - 604be89 on full-9's build
+     - ouzel_top sign-off on full-9's views
+     - +34.9
+     - 0
+     - +30.2 (FF)
+     - -
+     - 0
+     - SIGNOFF OPEN (ir, a listed tool limit); 27 checks passed,
+       levels among them
+     - release_second.rst
+   * - flat-6
+     - 604be89 on full-9's build
+     - flat timing of full-9 and top-6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24 of 28 comparisons within bound, reset listed
+     - release_second.rst
