@@ -121,7 +121,13 @@ PASS with 28 checks passed and record not applicable, and wrote
 runs/signoff.csv: five figures of ouzel_stch moved from full-5's (setup
 and hold slack, power, cell area and wire length), and those of ouzel_top
 stayed as top-3 wrote them. The command refuses ``--record`` together
-with ``--release``, so the release bars need a run of their own.
+with ``--release``, so the release bars had a run of their own after it,
+``--release -j 4 --out build/signoff/ouzel_stch_release`` on the same
+build against that file: SIGNOFF PASS with 29 checks passed, record among
+them, and the report marked as a release (signoff_full9_release.txt).
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 604be89 passed in
+829 s, beside the ``--record`` run.
 
 4. top-6 and flat-6
 ===================
