@@ -16,9 +16,10 @@ a hardened macro.
 Measured figures in this chapter come from run top-6 unless another run is
 named. top-6 is the integration level built and run through sign-off on the
 views committed under views/, which come from the final database of run
-full-9 (runs/release_second.rst). The block is signed off in full-9
-(SIGNOFF PASS); the top's sign-off is OPEN on its listed ir tool limit
-(section 5.4). The views of release 1.0 are those of
+full-9 (runs/release_second.rst) and are those of release 1.1. The
+block is signed off in full-9 and in full-10, the clean-checkout run of
+release 1.1 (SIGNOFF PASS); the top's sign-off is OPEN on its listed ir
+tool limit (section 5.4), in top-6 as in top-7. The views of release 1.0 are those of
 full-5, and the top built on them is run top-4 (runs/release.rst).
 
 1. Views

@@ -424,3 +424,17 @@ global route itself. DRC is the sign-off count on the GDS.
      - -
      - 24 of 28 comparisons within bound, reset listed
      - release_second.rst
+   * - full-10
+     - 1b5e21d
+     - make signoff from a clean checkout: both levels (ouzel_stch and
+       top-7), own checks and flat timing (flat-7); then --release of
+       ouzel_stch
+     - +9.6
+     - 0
+     - +22.0 / +10.7
+     - 0
+     - 0
+     - byte-identical to full-9 to the final database, GDS identical by
+       layout comparison; SIGNOFF PASS of ouzel_stch, every own check
+       passed; top-7 OPEN on ir (listed), flat-7 as flat-6; release 1.1
+     - release_second.rst

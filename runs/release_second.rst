@@ -1,17 +1,18 @@
 .. ===========================================================================
-.. release_second.rst   Clock stage fix, full-9 and top-6
+.. release_second.rst   Clock stage fix, full-9, full-10 and release 1.1
 .. ===========================================================================
 
-=================================
-Clock stage fix, full-9 and top-6
-=================================
+===============================================
+Clock stage fix, full-9, full-10 and release 1.1
+===============================================
 
 full-7 passed every sign-off check of ouzel_stch but one: a register that
 the tree builder left on an upper net of its gated clock had 76.9 ps of
 clock slew at TT against 60 ps (repeatable.rst, section 5). This record
 covers the fix in the clock stage, run full-9 that built the block from a
-clean checkout with it, and the sign-off of both levels on full-9. The
-excerpts named below are in runs/release_second/.
+clean checkout with it, the sign-off of both levels on full-9, run
+full-10 that repeated it from a clean checkout of the recorded commit,
+and release 1.1. The excerpts named below are in runs/release_second/.
 
 1. Registers on upper tree nets
 ===============================
@@ -129,6 +130,12 @@ them, and the report marked as a release (signoff_full9_release.txt).
 ``.ci/run`` with an empty ``HOME`` on a clean clone of 604be89 passed in
 829 s, beside the ``--record`` run.
 
+The drc check runs the deck on 56 of the die's 280 windows of each draw.
+Three more draws on full-9's build, ``--only drc --seed N -j 2`` with N
+of 1, 2 and 3, each with its own ``--out``, passed as well: 0 markers in
+the judged rules in each. Which windows the draws share was not
+counted.
+
 4. top-6 and flat-6
 ===================
 
@@ -151,3 +158,34 @@ by 0.19 to 0.30 ns as in flat-5, since the top's sign-off times ``rst_n``
 against the Liberty arc, which carries the block's clock latency, and the
 flat netlist times the synchronizer's SETN; the item stays listed. ``make
 signoff`` therefore exited non-zero.
+
+5. full-10 and release 1.1
+==========================
+
+full-10 is ``make signoff`` from a clean checkout of 1b5e21d in an empty
+build folder at 12 threads, both levels and every own check included. Its
+flow inputs and views are those of 604be89. Its synthesized netlist,
+placement, clock tree, global and detailed routes, ECO database, final
+database, DEF and netlist are byte-identical to full-9's. Its SPEF
+differs only in the date line, and its GDS only in the stream's time
+stamps: KLayout's layout comparison finds the two layouts identical. The
+whole make took 7,163 s (stage_times_full10.txt).
+
+Its sign-off of ouzel_stch gave SIGNOFF PASS with 29 checks passed,
+rebuilt and record among them (signoff_full10.txt), and every figure of
+its report equals full-9's but the RTL simulation's run time. Every own
+check passed with full-9's lines (own_checks_full10.txt). top-7, its
+integration level, gave SIGNOFF OPEN with 27 checks passed and ir open
+under its listed tool limit, as top-6 (signoff_top7.txt). Its final
+database and port margins equal top-6's, and so does every figure of its
+report but the RTL simulation's run time. flat-7 gave the report of
+flat-6 line for line, 24 of 28 comparisons with the reset listed, so
+``make signoff`` exited non-zero. A run with the release bars on
+full-10's build, ``--release -j 6 --out
+build/signoff/ouzel_stch_release``, gave SIGNOFF PASS with 29 checks
+passed and the report marked as a release
+(signoff_full10_release.txt).
+
+Release 1.1 is a tag on the commit that records full-10. The commits
+after 1b5e21d change only the README, doc/ and the run records under
+runs/, and not runs/signoff.csv.
