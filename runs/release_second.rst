@@ -2,9 +2,9 @@
 .. release_second.rst   Clock stage fix, full-9, full-10 and release 1.1
 .. ===========================================================================
 
-===============================================
+================================================
 Clock stage fix, full-9, full-10 and release 1.1
-===============================================
+================================================
 
 full-7 passed every sign-off check of ouzel_stch but one: a register that
 the tree builder left on an upper net of its gated clock had 76.9 ps of
