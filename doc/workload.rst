@@ -91,7 +91,11 @@ error at 90 degrees in both lenses, so the lenses disagree by
 more than the 2 px that the model's seam check allows. The weighted fit
 bounds the single-lens error and the seam mismatch by the same 1.81 px.
 The model's self-check bounds the error of ``P`` at 1 px, which four terms
-do not reach with any of these fits. With ``--terms 5`` the weighted fit
+do not reach with any of these fits, nor with any other: the unweighted
+Remez exchange ends with equal errors of alternating sign at five points
+of the fit's grid, so by the alternation theorem 1.362 px is the smallest
+largest error that any cubic in ``u`` reaches on that grid, before the
+coefficients are rounded. With ``--terms 5`` the weighted fit
 gives 0.31 px of ``P`` error and with ``--terms 6`` 0.06 px. Four terms is
 the size that the first synthesis chose (run record synth_poly_terms), so
 the lens is matched to about 1.8 pixels.
