@@ -254,8 +254,9 @@ findings for release 1.0 (runs/release.rst).
        slack of each port group is in the integration notes (5.3). Flat
        timing in flat-6, both modes at SS and FF, agrees with the block's
        sign-off within 3.2 ps register to register and with the top's
-       within the ring's delay at the ports; the reset arc differs and is
-       listed (integration 5.4).
+       within the ring's delay at the ports. The reset arc differed there
+       and agrees in flat-9 on the views that write it without the clock
+       latency, all 28 comparisons within their bounds (integration 5.4).
    * - T2
      - No typical view of the block. The views were listed at SS and FF
        only, while the top's sign-off also needs the block at the typical

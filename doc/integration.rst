@@ -56,7 +56,16 @@ Each timing model is written in an OpenROAD session of its own with one
 corner loaded, because with several corners loaded every model gets the
 slow corner's clock-to-output. ``clk`` and ``apb_clk`` get an ideal edge
 instead of the SDC's driving cell while the model is written, so the top's
-own clock buffer is counted once. Every arc carries the block's clock tree.
+own clock buffer is counted once. Every arc carries the block's clock tree
+but the setup arcs of ``rst_n`` and ``apb_rst_n``. The SDC bounds each
+reset from its port to its synchronizer with ``set_max_delay
+-ignore_clock_latency``, and the model writer subtracts the synchronizer's
+clock latency all the same (``rst_n`` at -291.9 ps at SS). Each of the two
+arcs is therefore written again as the block's own figure, the port's delay
+to the synchronizer less its recovery credit (14.5 ps at SS, 10.0 ps at TT
+and 8.5 ps at FF for ``rst_n``), so that a top with the same bound asks of
+the block what the SDC asks. A top that times these pins against the clock
+with its latency reads them pessimistic by the synchronizer's latency.
 ``make views`` ends with a check that fails on a missing or empty view, on
 an abstract whose supply pins are not on M7 alone or which lacks an
 obstruction on any of M1 to M7, and on any clock-to-output entry of the FF
@@ -288,10 +297,12 @@ levels' budgets agree. ``make flat-timing`` times both levels flat in both
 modes at SS and FF, the block's netlist and SPEF under ``u_stch``. In run
 flat-6 register-to-register slack equals the block's sign-off within
 3.2 ps and port slack agrees with the top's within the ring's delay. The
-reset comparison differs: the top times ``rst_n`` against the block's
-Liberty arc, 1.157 / 1.064 ns at SS / FF, while the flat netlist times the
-synchronizer's SETN with 0.854 / 0.869 ns. Both are positive, and the
-difference is listed in the pending list.
+reset comparison differed there: the top timed ``rst_n`` against a Liberty
+arc that carried the synchronizer's clock latency, 1.157 / 1.064 ns at SS /
+FF, while the flat netlist times the synchronizer's SETN with 0.854 /
+0.869 ns. With the reset arcs written as in section 1.1, top-10 reads
+0.850 / 0.867 ns, and flat-9 finds all 28 comparisons within their bounds
+(runs/reset_arcs.rst).
 
 6. Resets, scan and mode
 ========================

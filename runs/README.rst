@@ -523,3 +523,36 @@ global route itself. DRC is the sign-off count on the GDS.
      - report equal to flat-7's, 24 of 28 comparisons within bound, reset
        listed
      - clock_depth.rst
+   * - top-9
+     - 490d3aa on full-10's build
+     - ouzel_top sign-off with --record
+     - +34.9
+     - 0
+     - +30.2 (FF)
+     - -
+     - 0
+     - SIGNOFF OPEN (ir, a listed tool limit); wrote the top's rows of
+       runs/signoff.csv
+     - reset_arcs.rst
+   * - top-10
+     - views.tcl and views of the reset-arc commit, on full-10's build
+     - ouzel_top flow and sign-off on views with the reset arcs written
+       without the clock latency
+     - +34.9
+     - 0
+     - +30.2 (FF)
+     - -
+     - 0
+     - SIGNOFF OPEN (ir, a listed tool limit); 27 checks passed; rst_n
+       0.850 ns at SS against 1.157 ns in top-8
+     - reset_arcs.rst
+   * - flat-9
+     - as top-10
+     - flat timing of full-10 and top-10
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28 of 28 comparisons within bound
+     - reset_arcs.rst
