@@ -16,7 +16,10 @@ REPORTS  := $(BUILD)/reports
 NO_ASLR  := $(shell setarch -R true > /dev/null 2>&1 && echo setarch -R)
 OPENROAD := $(NO_ASLR) openroad -no_init -exit
 export BUILD_DIR := $(BUILD)
-SIGNOFF  := signoff run signoff/$(DESIGN).toml
+# SIGNOFF_CORES pins the cores that the sign-off command uses, so that it can
+# run beside a flow stage without taking the machine
+SIGNOFF_CORES ?=
+SIGNOFF  := signoff run signoff/$(DESIGN).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
 # save_image renders without a display
 export QT_QPA_PLATFORM := offscreen
@@ -257,6 +260,12 @@ own-checks: $(BUILD)/final.gds
 	bash tests/four_state.sh 2>&1 | tee $(LOGS)/own_four_state.log || failed="$$failed four_state"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+# Flip-flops by their depth below each clock port, a report for the run
+# records (build/ouzel_stch/reports/clock_depth.txt)
+.PHONY: clock-depth
+clock-depth: $(BUILD)/final.gds
+	STAGE_DB=$(BUILD)/final.odb $(OPENROAD) flow/scripts/clock_depth.tcl
 
 .PHONY: clean
 clean:

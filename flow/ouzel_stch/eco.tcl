@@ -34,6 +34,47 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
+# Detailed route, in a session of its own on the database that the round
+# saved after its global route (ECO_DETAIL names that stage and the stage to
+# write). A route that stops with DRT-1231 lists the pins it names in
+# eco_no_access.txt and exits with status 3, and the round removes those
+# nets' wires and starts another session.
+if {[info exists ::env(ECO_DETAIL)]} {
+  lassign $::env(ECO_DETAIL) from_stage routed_stage markers_stage
+  open_stage $from_stage $stage_corners
+  set_stage_routing_layers
+  set drc_file $report_dir/eco_drc.rpt
+  set pins_file $build_dir/eco_no_access.txt
+  file delete $drc_file $pins_file
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {[llength $pins] == 0} {
+      error "eco.tcl: detailed route failed: $message"
+    }
+    set channel [open $pins_file w]
+    foreach {line pin} $pins {
+      puts $channel $pin
+    }
+    close $channel
+    puts "eco.tcl: detailed route stopped on a pin without an access point, listed in $pins_file"
+    exit 3
+  }
+  step_done detailed_route
+  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $drc_file -verbose 1
+  }
+  # A database with markers is kept under a name of its own, because make
+  # deletes the target of a failed step.
+  set markers [count_drc_markers $drc_file]
+  save_stage [expr {$markers == 0 ? $routed_stage : $markers_stage}]
+  step_done save
+  exit
+}
+
 proc extract_database {database spef} {
   global block_dir
   set ::env(ECO_EXTRACT) [list $database $spef]
@@ -430,20 +471,33 @@ step_done global_route
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# Should DRT-1231 still stop the router on a pin of a kept net, that net's
-# wire is destroyed as well and the route runs again.
+# The route runs in sessions of its own (ECO_DETAIL above) on the database
+# saved here, which holds the global route's guides. Should DRT-1231 stop
+# it on a pin of a kept net, that net's wire is removed from this session's
+# database, the database is saved again and a new session routes it. In
+# full-11 the route stopped on u_hold.hold_copy[39]_reg/SE in its third
+# pass, and the route that followed in the same session started from the
+# first one's 562 markers and kept them through 35 passes. The netlist does
+# not change in the route, so the figures below read the routed database's
+# parasitics in this session.
+set grt_stage 5_3_eco_round${eco_round}_grt
+set pins_file $build_dir/eco_no_access.txt
 for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
-  set log [utl::teeStringEnd]
+  save_stage $grt_stage
+  file delete $pins_file
+  set ::env(ECO_DETAIL) [list $grt_stage $eco_to 5_3_eco_markers]
+  set failed [catch {exec openroad -no_init -exit $block_dir/eco.tcl >@ stdout 2>@ stderr} message]
+  unset ::env(ECO_DETAIL)
   if {!$failed} {
     break
   }
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {[llength $pins] == 0 || $attempt == 3} {
-    error "eco.tcl: detailed route failed: $message"
+  if {![file exists $pins_file] || $attempt == 3} {
+    error "eco.tcl: detailed route failed in attempt $attempt: $message"
   }
-  foreach {line pin} $pins {
+  set channel [open $pins_file]
+  set pins [split [string trim [read $channel]] \n]
+  close $channel
+  foreach pin $pins {
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
     if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]] eq "NULL"} {
@@ -454,23 +508,18 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy [$net getWire]
     }
     dict set dirty [$net getName] $net
-    puts "eco.tcl: no access point on $pin, wire of [$net getName] destroyed"
+    puts "eco.tcl: no access point on $pin, wire of [$net getName] removed, route attempt [expr {$attempt + 1}] follows"
   }
 }
+file delete $build_dir/$grt_stage.odb
 step_done detailed_route
 
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $drc_file -verbose 1
-}
 set markers_after [count_drc_markers $drc_file]
 puts "eco.tcl: [dict size $dirty] nets rerouted, $markers_after detailed-route DRC markers in $drc_file"
-
-# A database with markers is kept under a name of its own, because make
-# deletes the target of a failed step.
 set saved_stage [expr {$markers_after == 0 ? $eco_to : "5_3_eco_markers"}]
-save_stage $saved_stage
-step_done save
+if {![file exists $build_dir/$saved_stage.odb]} {
+  error "eco.tcl: the detailed route wrote no $saved_stage.odb"
+}
 
 # ----------------------------------------------------------------------------
 # Figures after the round
