@@ -556,3 +556,73 @@ global route itself. DRC is the sign-off count on the GDS.
      - -
      - 28 of 28 comparisons within bound
      - reset_arcs.rst
+   * - eco-1
+     - eco.tcl of 5e0c574 on full-11's routed database (flow files of
+       6d2d731)
+     - ECO stage (two rounds), finish, views, block sign-off and own
+       checks
+     - +5.8
+     - 0
+     - +12.4 / +11.7
+     - 0
+     - 0 (router and sign-off)
+     - SIGNOFF FAIL on record alone (wire length 440,317 um against
+       430,268 um); mean clk arrival 364.7 ps at SS against 378.8 ps,
+       register latency spread 187.5 ps against 113.9 ps, 65,349 placed
+       cells, 97.89 mW; the clock stage stays release 1.1's
+     - clock_depth_second.rst
+   * - full-12
+     - tree-4 flow files with 5e0c574's eco.tcl, on a side branch
+     - flow from a clean checkout, stopped in the ECO stage
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - routed database byte-identical to full-11's; stopped once eco-1
+       had decided
+     - clock_depth_second.rst
+   * - eco-2
+     - eco.tcl of 5e0c574 on full-10's routed database
+     - ECO stage
+     - +9.6
+     - 0
+     - +22.0 / +11.6
+     - 0
+     - 0 (router)
+     - 5_3_eco.odb byte-identical to full-10's
+     - clock_depth_second.rst
+   * - head-2
+     - 5e0c574 on full-10's build
+     - sign-off (make signoff) of both levels and own checks; the ECO
+       stage ran again
+     - +9.6
+     - 0
+     - +22.0 / +10.7
+     - 0
+     - 0
+     - SIGNOFF PASS of ouzel_stch (29 checks), figures as head-1's but
+       the RTL simulation time; every own check passed; final database
+       full-10's
+     - clock_depth_second.rst
+   * - top-11
+     - 5e0c574 on full-10's build (in head-2)
+     - ouzel_top sign-off on the committed views
+     - +34.9
+     - 0
+     - +30.2 (FF)
+     - -
+     - 0
+     - SIGNOFF OPEN (ir, a listed tool limit); 27 checks passed; figures
+       as top-10's
+     - clock_depth_second.rst
+   * - flat-10
+     - 5e0c574 on full-10's build (in head-2)
+     - flat timing of full-10 and top-11
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28 of 28 comparisons within bound
+     - clock_depth_second.rst
