@@ -134,6 +134,10 @@ sign-off in the same run (top-11) gave SIGNOFF OPEN on its listed ir item
 alone, with top-10's figures, and flat timing (flat-10) found all 28
 comparisons within their bounds. ``make signoff`` exited zero.
 
+``.ci/run`` on a clean clone of 161a72d, the commit that records these
+runs, with an empty HOME passed in 869 s (14.5 minutes), on an otherwise
+idle machine.
+
 6. Runs
 =======
 
