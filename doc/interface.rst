@@ -280,6 +280,13 @@ dropped. It sets ``DESC_ERROR`` in ``ERRORS``, increments ``DESC_DROPPED``,
 and does not change the expected index. The frame waits for a descriptor
 with the expected index.
 
+``desc_ready`` is registered. In the cycle after a descriptor with the
+expected row index is accepted, it is high whenever the frame still needs
+descriptors and the FIFO, counting that descriptor, holds at most three.
+A row's descriptor leaves the FIFO when the row starts to issue, before
+the row's first beat. After a dropped descriptor ``desc_ready`` may be low
+for one cycle even with room in the FIFO.
+
 5. Source images and tile fill
 ==============================
 
