@@ -36,7 +36,7 @@ SETUP      := $(BLOCK)/setup.tcl
 SDC        := constraints/func.sdc constraints/shift.sdc
 SCAN       := flow/scan/swap.tcl flow/scan/stitch.tcl
 
-SYNTH_IN     := design.json $(RTL) $(SETUP) $(BLOCK)/synth.tcl
+SYNTH_IN     := design.json $(RTL) $(SETUP) $(BLOCK)/synth.tcl flow/scripts/synth_staged.sh
 FLOORPLAN_IN := $(BUILD)/synth.v $(SETUP) $(FLOW_LIB) $(SDC) $(BLOCK)/floorplan.tcl $(BLOCK)/pdn.tcl
 PLACE_IN     := $(BUILD)/2_floorplan.odb $(SETUP) $(FLOW_LIB) $(SDC) $(SCAN) $(BLOCK)/place.tcl
 CTS_IN       := $(BUILD)/3_place.odb $(SETUP) $(FLOW_LIB) $(SDC) $(BLOCK)/clock.tcl
@@ -80,7 +80,7 @@ $(BUILD)/synth.inputs: FORCE
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	@[ -n "$(NO_ASLR)" ] || echo "flow: setarch -R is refused here, so the stages may differ from run to run"
-	$(call run_logged,1_synth,$(NO_ASLR) yosys -c $(BLOCK)/synth.tcl)
+	$(call run_logged,1_synth,flow/scripts/synth_staged.sh $(BUILD))
 
 $(BUILD)/floorplan.inputs: FORCE | $(BUILD)/synth.v
 	$(call record_inputs,$@,$(FLOORPLAN_IN))

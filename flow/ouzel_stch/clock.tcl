@@ -411,6 +411,57 @@ if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "tree"} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates on slow enables
+# ----------------------------------------------------------------------------
+# A gate's enable is checked against the gate's own clock pin, which the
+# tree reaches 100 to 150 ps ahead of the registers that launch the enable.
+# In full-13 the enables of the tile caches' tag set gates failed by up to
+# 44 ps after the global route. The RVT gate needs 57 to 67 ps of setup at
+# SS there, and the SLVT gate of the same drive 34 to 49 ps, so a gate whose
+# enable has less slack than the stage's margin takes the SLVT cell. The
+# repair cannot do this itself, because no clock gate may be chosen as a
+# replacement cell.
+set slvt_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9]+_ASAP7_75t)_(L|R)$} $master -> base]} {
+    continue
+  }
+  set enable [sta::find_pin "[$inst getName]/ENA"]
+  set slack  [get_property $enable slack_max]
+  if {[string is double -strict $slack] && $slack < $cts_setup_margin} {
+    replace_cell [get_cells -of_objects $enable] ${base}_SL
+    incr slvt_gates
+  }
+}
+estimate_parasitics -placement
+puts "clock.tcl: $slvt_gates clock gates on slow enables take the SLVT cell"
+
+# ----------------------------------------------------------------------------
+# Tree out of the repair
+# ----------------------------------------------------------------------------
+# The setup repair also swaps the threshold voltage of clock buffers. In
+# full-13 it took 28 buffers of the built tree to SLVT, which brought the
+# tag set clock gates of lens 1 about 50 ps early against their enables.
+# Every cell that drives a clock net is therefore kept out of every later
+# repair, the route and ECO stages included.
+set tree_cells 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    [$driver getInst] setDoNotTouch 1
+    incr tree_cells
+  }
+}
+if {$tree_cells == 0} {
+  error "clock.tcl: no clock net found, so the tree cannot be kept out of the repair"
+}
+puts "clock.tcl: $tree_cells clock tree cells kept out of the repair"
+
+# ----------------------------------------------------------------------------
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
