@@ -342,6 +342,14 @@ tree. Gated stage groups are balanced against the free branches. Port
 registers on all four edges must lie within 30 ps of the mean arrival.
 ``apb_clk`` enters from the west edge.
 
+A clock gate's enable is checked against the gate's own clock pin, which
+the tree reaches 100 to 150 ps ahead of the registers that launch the
+enable. Each gate whose enable has less than the clock stage's 10 ps
+margin after the tree therefore takes the SLVT cell of its drive, whose
+setup at SS is about 20 ps shorter. From then on every cell that drives a
+clock net is kept out of the timing repairs, so that no repair changes the
+balanced tree.
+
 6. Budgets
 ==========
 

@@ -626,3 +626,56 @@ global route itself. DRC is the sign-off count on the GDS.
      - -
      - 28 of 28 comparisons within bound
      - clock_depth_second.rst
+   * - full-13
+     - e3215f0
+     - flow from a clean checkout, stopped at the detailed route's gate
+     - -75.5
+     - -3,013
+     - +17.1 / +12.0
+     - 0
+     - -
+     - netlist differs from full-10's with the same inputs; 28 tree
+       buffers swapped to SLVT by the clock stage's repair
+     - synthesis_repeat.rst
+   * - syn-1 to syn-4
+     - e3215f0 and the staged synthesis of f18d9d6
+     - synthesis in checkouts of 24 to 33 characters
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 48,087 to 48,942 ABC gates, six netlists from the same files;
+       one netlist from every staged run
+     - synthesis_repeat.rst
+   * - dt-1
+     - full-13's placement, tree cells dont-touch
+     - clock stage and global route
+     - -44.2
+     - -547
+     - +19.8 / +12.0
+     - 0
+     - -
+     - tag set gate enables still the worst endpoints
+     - synthesis_repeat.rst
+   * - gate-1
+     - dt-1's global route, in one session
+     - SLVT cell for 55 clock gates on slow enables
+     - -16.0
+     - -69
+     - +15.5 / +7.4
+     - -
+     - -
+     - taken into the clock stage by f18d9d6
+     - synthesis_repeat.rst
+   * - func-7
+     - f18d9d6
+     - function checks of ouzel_top (signoff --only bench,mutants)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16 of 16 bench items, 30 of 30 mutants and 18 of 20 control;
+       mutant 90 caught by the latency run
+     - tb/README.rst, section 8.4

@@ -1,0 +1,109 @@
+.. ===========================================================================
+.. synthesis_repeat.rst   Repeatable synthesis and slow clock gate enables
+.. ===========================================================================
+
+==================================================
+Repeatable synthesis and slow clock gate enables
+==================================================
+
+Run full-13 was ``make signoff`` from a clean checkout of e3215f0, the
+commit after head-2, at 12 threads. Its flow files equal those of
+release 1.1 but for the ECO and views stages, so it was expected to build
+full-10's layout again. It stopped before the detailed route after 1,909
+s::
+
+    Error: route.tcl, 111 route.tcl: stopped before detailed routing, setup
+    WNS -75.6 ps (floor -50) and hold WNS 8.3 ps (floor -5)
+
+This record covers the two causes, the changes that followed and run
+full-14 on them.
+
+1. Synthesis moved with the checkout
+====================================
+
+full-13's synth.inputs equal full-10's, hash for hash, yet its netlist
+differs. The synthesis logs agree up to the technology mapping, where the
+order of the techmap templates and then ABC's result change. Further
+syntheses of the same files gave the results below (abc_summary.txt).
+
+===========================  ===================  ========  =========  ==========
+Run                          Checkout path        ABC gates  ABC delay  synth.v
+===========================  ===================  ========  =========  ==========
+full-10 (earlier session)    27 characters        48,515    1,099.4    99064403
+full-13                      27 characters        48,643    1,114.3    ecc39d33
+syn-1 (FLOW_THREADS=4)       25 characters        48,942    1,061.4    9e83cbc6
+syn-2a and syn-2b            24 characters each   48,910    1,070.2    95a281d5
+syn-3a (``env -i``)          24 characters        48,417    1,089.1    d1637d97
+syn-3b (``env -i``)          33 characters        48,536    1,124.3    ddd7875b
+syn-4a and syn-4b (staged)   24 and 33            48,087    1,092.6    2fa55238
+full-14 (staged)             27 characters        48,087    1,092.6    2fa55238
+===========================  ===================  ========  =========  ==========
+
+Yosys orders some of its work by memory address. With address
+randomization off, as the flow has run it since full-7, the addresses
+still move with the length of the working folder's path, with the
+environment (syn-2a and syn-2b agree, syn-1 does not) and with the
+session. Two checkouts of the same length in one session agree, which is
+why full-9 to full-12 repeated each other, and a fixed environment alone
+(syn-3) is not enough.
+
+Synthesis now runs through flow/scripts/synth_staged.sh. It copies the
+stage's inputs to /tmp/ouzel_stch_synth, runs Yosys there under ``env -i``
+with a fixed ``PATH``, ``FLOW_HOME``, ``TMPDIR`` and ``BUILD_DIR``, one run
+at a time under a lock, and copies the netlist, ABC files and reports
+back. Checkouts of 24, 33 and 27 characters (syn-4a, syn-4b and full-14)
+then gave the same netlist, byte for byte. The OpenROAD stages had
+already repeated across checkouts and sessions (full-9 to full-12), so no
+change was made there.
+
+2. Clock gate enables
+=====================
+
+The global route's worst path in full-13 ends at the enable of a tag set
+clock gate of lens 1 (grt_path_full13.txt)::
+
+    444.8  444.8   clock network delay (propagated)
+    ...    444.8 ^ u_hold.hold_select[1]_reg/CLK (SDFHx1_ASAP7_75t_L)
+    ...   1166.3 ^ u_cache1.g_tag[29].u_gate_tag.u_icg/ENA (ICGx1_ASAP7_75t_R)
+    293.4 1182.4   clock network delay (propagated)
+    -64.6 1090.8   library setup time
+                    -75.5   slack (VIOLATED)
+
+The enable comes from the hold select through the tag compare and the
+allocation, 639 ps of logic in 23 cells after 83 ps of clock to output,
+almost all already SLVT. The gate's
+clock pin is reached 151 ps before the launching register, and the RVT
+gate asks 64.6 ps of setup. In full-10 the same class closed with +1.1 ps
+after the global route, so the class sits at the edge, and a netlist a few
+cells different tips it.
+
+Two causes were found in the clock stage (clock_cells_full13.txt,
+slack_by_stage.txt).
+
+* The setup repair after the tree swaps threshold voltages, and it took 28
+  cells of the built tree to SLVT (11 clkbuf, 15 delaybuf and 2 of the
+  stage's balancing buffers), between 4_1_tree.odb and 4_cts.odb. full-10's
+  repair had swapped none. The capture clock of the worst gate ran through
+  eight of them.
+* The gate itself. The kit's ICGx1 needs 57 to 67 ps of setup at SS as RVT
+  and 34 to 49 ps as SLVT. The repair cannot choose it, because ``ICG*``
+  is on the list of cells the repair may not use, so that no clock gate
+  is taken as a replacement cell.
+
+Trial dt-1 ran full-13's clock and global route stages again with every
+cell that drives a clock net marked dont-touch before the repair. The
+worst slack after the tree's repair went from -88.5 to -51.0 ps and after
+the global route's repair from -75.5 to -44.2 ps, with the tag set gates
+still the worst endpoints. An OpenROAD session on dt-1's global route
+(gate-1) then gave the SLVT gate to each of the 55 clock gates whose
+enable had less than 10 ps of slack. The worst slack went from -44.2 to
+-16.0 ps and the total from -547.5 to -68.5 ps, while hold at FF went
+from +12.0 to +7.4 ps, because the gated registers are clocked a few ps
+earlier.
+
+Commit f18d9d6 puts both into the clock stage. After the port register
+skew step, every clock gate whose enable has less slack than the stage's
+setup margin (10 ps) takes the SLVT cell of its drive, and every cell
+that drives a clock net is marked dont-touch, which the route and ECO
+stages read from the database. The repairs that follow work around the
+tree.
