@@ -20,7 +20,36 @@ file mkdir $report_dir
 # Decap cells placed after routing can break spacing to the wires beside
 # them.
 filler_placement $fill_cells
+
+# global_connect leaves a dont-touch cell as it is, and the clock tree's
+# cells are dont-touch from the clock stage on, so the mark is lifted while
+# the supplies are tied. In full-14 their 2,518 supply pins were left on no
+# net.
+set block [ord::get_db_block]
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
+if {$loose > 0} {
+  error "finish.tcl: $loose supply pins are on no net"
+}
+puts "finish.tcl: supplies tied, [llength $kept] dont-touch cells among them"
 step_done fill
 
 # ----------------------------------------------------------------------------
