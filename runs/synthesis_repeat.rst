@@ -107,3 +107,53 @@ setup margin (10 ps) takes the SLVT cell of its drive, and every cell
 that drives a clock net is marked dont-touch, which the route and ECO
 stages read from the database. The repairs that follow work around the
 tree.
+
+3. full-14
+==========
+
+full-14 was ``make signoff`` from a clean checkout of f18d9d6 at 12
+threads. Its netlist is the staged one of section 1 (48,087 ABC gates,
+57,544 cells with the SRAMs). The clock stage gave 64 of the 91 clock
+gates the SLVT cell and kept 1,350 tree cells out of the repair, and the
+stages then went as listed below.
+
+==============================  ===========  ==========  ==============
+Stage                           Setup (ps)   TNS (ps)    Hold SS / FF
+==============================  ===========  ==========  ==============
+tree, before repair             -137.8       -11,216.8   -59.4 / -45.5
+clock stage                     +8.0         0           +18.4 / +11.7
+global route                    -37.7        -2,754.0    +19.0 / -3.0
+global route, repaired          -20.5        -122.1      +19.0 / +12.0
+detailed route (0 markers)      -11.1        -20.1       +7.7 / +2.9
+ECO round 1 (0 markers)         +0.3         0           +24.8 / +11.3
+==============================  ===========  ==========  ==============
+
+The global route's worst path was no longer a gate enable but the tile
+cache's T stage of lens 0, ``u_project.x2_sy[9]`` to ``cache_t_miss``, the
+class of full-2's closure record. The ECO round swapped, sized or moved 140
+cells and routed 327 nets again with no marker. The stages took 5,619 s
+from synthesis to the GDS.
+
+The block's sign-off of full-14 failed on three checks and passed the 26
+others, among them slack (+0.3 ps of setup at SS in func, +11.3 ps of hold
+at FF), clocks, electrical, drc and lvs::
+
+    FAIL  grid  fail pins: 2518 supply pins are on no net of their kind
+          (global_connect ties cells that were added late):
+          clkbuf_4_8__f_u_project.u_gate_x.gclk/VDD, ...
+    ERROR ir    the current of clkbuf_4_8__f_u_project.u_gate_x.gclk, ...
+          and 1256 more cannot be counted, since their supply pins are on
+          no supply net
+    FAIL  rebuilt  4292 entries differ from build/ouzel_stch/views/
+          ouzel_stch_ss.lib: ...
+
+``global_connect`` leaves a dont-touch cell as it is, so the supply pins
+of the 1,259 tree buffers that the clock stage had marked were never
+tied. The marking had gone in with f18d9d6 and was not seen at the
+global route, where no check reads the supplies. Commit 01b4f77 lifts the
+mark in the finish stage while the supplies are tied, and the stage now
+stops when any supply pin is left on no net. That check, run on full-14's
+final database, stops with ``2518 supply pins are on no net``. The
+committed views were full-9's, so rebuilt failed until the views of this
+layout were committed. The make run was stopped after the block's
+sign-off.
