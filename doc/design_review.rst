@@ -224,10 +224,12 @@ tests are named as ``test=NAME`` with the bench run that carries them.
 The review of the integration plan gave the three findings below. Each fix
 is now part of the block's views or of the integration level ouzel_top,
 and each cover names the run that covers it. Run top-6 is ouzel_top on
-the committed views, which run full-9 rebuilt byte for byte and whose
+the views of release 1.1, which run full-9 rebuilt byte for byte and whose
 block sign-off passed, and flat-6 the flat timing of both
 (runs/release_second.rst). top-4, full-5 and flat-4 covered the same
-findings for release 1.0 (runs/release.rst).
+findings for release 1.0 (runs/release.rst). On the views committed from
+head-3, top-12 and top-13 gave the same results, with ir open as before,
+and flat-11 passed all 28 comparisons (runs/synthesis_repeat.rst).
 
 .. list-table::
    :header-rows: 1

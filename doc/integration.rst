@@ -13,14 +13,15 @@ it from above. The integration level ouzel_top places the macro in a ring
 of port buffers and is signed off as a level of its own, with the block as
 a hardened macro.
 
-Measured figures in this chapter come from run top-6 unless another run is
-named. top-6 is the integration level built and run through sign-off on the
-views committed under views/, which come from the final database of run
-full-9 (runs/release_second.rst) and are those of release 1.1. The
-block is signed off in full-9 and in full-10, the clean-checkout run of
-release 1.1 (SIGNOFF PASS); the top's sign-off is OPEN on its listed ir
-tool limit (section 5.4), in top-6 as in top-7. The views of release 1.0 are those of
-full-5, and the top built on them is run top-4 (runs/release.rst).
+Measured figures in this chapter come from run top-12 unless another run
+is named. top-12 is the integration level built and run through sign-off
+on the views committed under views/, which come from the final database of
+run head-3, the layout of the clean-checkout run full-14 with its finish
+stage run again (runs/synthesis_repeat.rst). The block is signed off there
+(SIGNOFF PASS). The top's sign-off is OPEN on its listed ir tool limit
+(section 5.4). The views of release 1.1 are those of full-9, with the top
+built on them in top-6 and top-7 (runs/release_second.rst), and those of
+release 1.0 are full-5's, with top-4 (runs/release.rst).
 
 1. Views
 ========
@@ -60,10 +61,10 @@ own clock buffer is counted once. Every arc carries the block's clock tree
 but the setup arcs of ``rst_n`` and ``apb_rst_n``. The SDC bounds each
 reset from its port to its synchronizer with ``set_max_delay
 -ignore_clock_latency``, and the model writer subtracts the synchronizer's
-clock latency all the same (``rst_n`` at -291.9 ps at SS). Each of the two
-arcs is therefore written again as the block's own figure, the port's delay
-to the synchronizer less its recovery credit (14.5 ps at SS, 10.0 ps at TT
-and 8.5 ps at FF for ``rst_n``), so that a top with the same bound asks of
+clock latency all the same (``rst_n`` at -291.9 ps at SS in full-10). Each
+of the two arcs is therefore written again as the block's own figure, the
+port's delay to the synchronizer less its recovery credit (12.2 ps at SS,
+8.5 ps at TT and 8.1 ps at FF for ``rst_n`` in head-3), so that a top with the same bound asks of
 the block what the SDC asks. A top that times these pins against the clock
 with its latency reads them pessimistic by the synchronizer's latency.
 ``make views`` ends with a check that fails on a missing or empty view, on
@@ -188,11 +189,11 @@ block       its M8 feed points               its cells              2.0 %
 top         its supply pins                  the block's M7 pins    1.0 %
 ==========  ===============================  =====================  ======
 
-4.3 Figures of top-6
---------------------
+4.3 Figures of top-12
+---------------------
 
-top-6 draws 97.8 mW in all, in which the block counts with the 97.22 mW of
-full-9's sign-off report. The sign-off drop check fails, because its solver puts
+top-12 draws 97.7 mW in all, in which the block counts with the 97.13 mW of
+head-3's sign-off report. The sign-off drop check fails, because its solver puts
 the block's whole current on one node of each M7 strap at the block's
 centre, and most of what it reads is in the block's own M7. The project's
 mesh drop (``make top-mesh-drop``) spreads the block's current evenly over
@@ -208,8 +209,8 @@ VSS     5.56 %            0.278 % (1.95 mV)       1.0 %
 
 The ir check is listed as a tool limit in the pending list, with the mesh
 drop standing in for it. The block's own drop with the same feed points is
-1.37 % (9.6 mV) against its 2.0 %, in full-9 (0.97 % in full-5), so the
-two levels together take about 1.65 % of the 3 % rail budget.
+0.97 % (6.8 mV) against its 2.0 % in head-3 (1.37 % in full-9), so the two
+levels together take about 1.25 % of the 3 % rail budget.
 
 5. Timing
 =========
@@ -220,8 +221,8 @@ two levels together take about 1.65 % of the 3 % rail budget.
 ``clk`` (889 ps) and ``apb_clk`` (5 ns) are asynchronous, and both run at
 10 ns from the tester in shift mode. ``clk`` enters at the middle of the
 south edge and ``apb_clk`` on the west edge. The block's trees are inside
-the views, so the top drives each clock pin directly. In top-6 each has one
-BUFx12 and nothing more.
+the views, so the top drives each clock pin directly. In top-12 each has
+one BUFx12 and nothing more.
 
 5.2 Reference of the port budgets
 ---------------------------------
@@ -234,21 +235,21 @@ so its SDCs count the budgets from virtual clocks ``clk_outside`` and
 register arrival at the session's corner, read from the figures
 ``clock_arrival_CLOCK_MODE_CORNER_ns`` of the block's own sign-off report.
 A session that reads these SDCs must hold one corner. The arrivals that
-top-6 used, from full-9's report, are listed below. Shift mode has the
+top-12 used, from head-3's report, are listed below. Shift mode has the
 same figures.
 
 ======  ===========  ===============
 Corner  clk (ps)     apb_clk (ps)
 ======  ===========  ===============
-SS      378.8        131.5
-TT      277.9        95.9
-FF      222.5        76.2
+SS      356.0        126.9
+TT      260.2        92.7
+FF      207.9        73.7
 ======  ===========  ===============
 
 5.3 Port budgets and margins
 ----------------------------
 
-The functional budgets are listed below with the worst slack of top-6 at
+The functional budgets are listed below with the worst slack of top-12 at
 each port group, setup at SS and hold at FF, as ``make top-port-margins``
 writes them (build/ouzel_top/reports/port_margins_ss.txt and
 port_margins_ff.txt). Each budget is the maximum delay outside the block,
@@ -259,18 +260,18 @@ project's, since the specification leaves them open.
 ================================  =========  ============  ===========  ==========
 Ports                             Clock      Budget (ps)   Setup (ps)   Hold (ps)
 ================================  =========  ============  ===========  ==========
-``pt_in_``                        clk        444           +42.6        +61.2
-``pt_out_``                       clk        400           +295.9       +44.7
-``m_axi_`` inputs                 clk        356           +78.8        +54.5
-``m_axi_`` outputs                clk        356           +98.3        +43.1
-``desc_data``, ``desc_valid``     clk        400           +34.9        +56.6
-``desc_ready``                    clk        400           +143.1       +135.5
-``pix_tready``                    clk        400           +40.1        +62.3
-``pix_`` outputs                  clk        400           +186.1       +62.4
-``apb_p`` inputs                  apb_clk    2000          +1978.5      +30.2
-``apb_p`` outputs                 apb_clk    2000          +2692.7      +63.7
-``scan_in``                       both       400, 2000     +122.5       +45.3
-``scan_out``                      both       400, 2000     +229.8       +67.1
+``pt_in_``                        clk        444           +42.8        +83.1
+``pt_out_``                       clk        400           +296.2       +46.9
+``m_axi_`` inputs                 clk        356           +16.7        +54.1
+``m_axi_`` outputs                clk        356           +120.7       +67.9
+``desc_data``, ``desc_valid``     clk        400           +39.4        +63.0
+``desc_ready``                    clk        400           +131.5       +133.9
+``pix_tready``                    clk        400           +42.2        +55.4
+``pix_`` outputs                  clk        400           +178.7       +66.1
+``apb_p`` inputs                  apb_clk    2000          +1905.0      +30.3
+``apb_p`` outputs                 apb_clk    2000          +2577.7      +66.2
+``scan_in``                       both       400, 2000     +114.8       +48.0
+``scan_out``                      both       400, 2000     +210.5       +52.1
 ================================  =========  ============  ===========  ==========
 
 Chains 0 to 6 of the scan ports count from ``clk_outside`` with 400 ps and
@@ -279,17 +280,21 @@ have 3000 ps and every other port keeps its functional budget. The 30 tied
 outputs have no arc in the views and are held at their tied values by
 case analysis.
 
-5.4 Sign-off of top-6
----------------------
+5.4 Sign-off of top-12
+----------------------
 
-The whole sign-off run of top-6 gave SIGNOFF OPEN: 27 checks passed, among
-them levels on full-9's passing run of the same GDS and RTL, sdc, slack,
-clocks, electrical, constrained, exceptions, record, macros, grid,
-routing, drc and lvs on the merged GDS, and ir is open under its listed
-tool limit (section 4.3). The worst setup slack is +34.9 ps at SS on
-``desc_valid`` and the worst hold slack +30.2 ps at FF on
-``apb_pwdata[11]``. top-4 on the views of release 1.0 also gave SIGNOFF
-OPEN, with levels passing.
+The whole sign-off run of top-12 passed 26 checks, among them levels on
+head-3's passing run of the same GDS and RTL, sdc, slack, clocks,
+electrical, constrained, exceptions, macros, grid, routing, drc and lvs on
+the merged GDS, and ir is open under its listed tool limit (section 4.3).
+It failed record alone, because runs/signoff.csv still held top-9's worst
+setup slack on full-9's views (+34.9 ps against +16.7 ps). Run top-13, the
+same sign-off with ``--record`` on the same build, gave SIGNOFF OPEN with
+ir open and wrote the top's rows of runs/signoff.csv. The worst setup
+slack is +16.7 ps at SS on ``m_axi_rresp[1]`` and the worst hold slack
++30.3 ps at FF on ``apb_pwdata[22]``. top-6 on the views of release 1.1
+and top-4 on those of release 1.0 also gave SIGNOFF OPEN, with levels
+passing.
 
 The top is timed by the block's Liberty as given, so its slack leaves out
 the paths inside the block, and sign-off does not judge whether the two
@@ -302,7 +307,8 @@ arc that carried the synchronizer's clock latency, 1.157 / 1.064 ns at SS /
 FF, while the flat netlist times the synchronizer's SETN with 0.854 /
 0.869 ns. With the reset arcs written as in section 1.1, top-10 reads
 0.850 / 0.867 ns, and flat-9 finds all 28 comparisons within their bounds
-(runs/reset_arcs.rst).
+(runs/reset_arcs.rst). On head-3's layout, flat-11 again finds all 28
+comparisons within their bounds.
 
 6. Resets, scan and mode
 ========================
@@ -367,4 +373,4 @@ for the standard cells and a derated typical model for the nine SRAMs.
 Every timing figure of the block, and of the top that is timed through its
 views, rests on that model and is an estimate. In this chapter these are
 the arcs of the three Liberty views, the clock arrivals in 5.2 and the
-margins and slacks of top-6 in 5.3 and 5.4.
+margins and slacks of top-12 in 5.3 and 5.4.

@@ -679,3 +679,82 @@ global route itself. DRC is the sign-off count on the GDS.
      - 16 of 16 bench items, 30 of 30 mutants and 18 of 20 control;
        mutant 90 caught by the latency run
      - tb/README.rst, section 8.4
+   * - full-14
+     - f18d9d6
+     - flow from a clean checkout, views, block sign-off; stopped
+       after it
+     - +0.3
+     - 0
+     - +24.8 / +11.3
+     - 0
+     - 0
+     - SIGNOFF FAIL on grid and ir (2,518 supply pins of tree cells on
+       no net) and rebuilt (full-9's views); 26 checks passed; 64,113
+       placed cells
+     - synthesis_repeat.rst
+   * - head-3
+     - full-14's build, finish stage of 01b4f77; then make signoff of
+       f3a5f19 on it
+     - finish, views, block sign-off with --record, own checks; then
+       the whole make signoff
+     - +0.3
+     - 0
+     - +24.8 / +11.3
+     - 0
+     - 0
+     - SIGNOFF PASS of ouzel_stch (28 checks, then 29 with record);
+       every own check passed; 64,113 placed cells, 97.13 mW
+     - synthesis_repeat.rst
+   * - top-12
+     - f3a5f19 on head-3's build
+     - ouzel_top flow and sign-off on head-3's views
+     - +16.7
+     - 0
+     - +30.3 (FF)
+     - -
+     - 0
+     - SIGNOFF FAIL on record (figures of full-9's views), ir open (a
+       listed tool limit); 26 checks passed; 97.68 mW
+     - synthesis_repeat.rst
+   * - top-13
+     - as top-12
+     - ouzel_top sign-off with --record
+     - +16.7
+     - 0
+     - +30.3 (FF)
+     - -
+     - 0
+     - SIGNOFF OPEN (ir, a listed tool limit); 26 checks passed; wrote
+       the top's rows of runs/signoff.csv
+     - synthesis_repeat.rst
+   * - flat-11
+     - as top-12
+     - flat timing of head-3 and top-12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28 of 28 comparisons within bound
+     - synthesis_repeat.rst
+   * - ci-7
+     - 2d807d9
+     - .ci/run on a clean clone with an empty HOME, three cores
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 1,108 s
+     - synthesis_repeat.rst
+   * - full-15
+     - f3a5f19
+     - flow from a clean checkout; recorded through the global route
+     - -20.5
+     - -122
+     - +19.0 / +12.0
+     - 0
+     - -
+     - synth.v, 2_floorplan, 3_place, 4_cts and 5_1_grt databases
+       byte-identical to full-14's
+     - synthesis_repeat.rst

@@ -157,3 +157,102 @@ final database, stops with ``2518 supply pins are on no net``. The
 committed views were full-9's, so rebuilt failed until the views of this
 layout were committed. The make run was stopped after the block's
 sign-off.
+
+4. head-3
+=========
+
+head-3 is full-14's build with the finish stage of 01b4f77 run again
+(``make finish``, which found every earlier stage's inputs unchanged). The
+stage tied the supplies of the 1,350 dont-touch cells with the rest, and
+no supply pin was left on no net. Its final timing equals full-14's (+0.3 ps of setup at
+SS, +24.8 ps and +11.3 ps of hold at SS and FF), and ``make views`` wrote
+the same LEF and Liberty files as full-14. The LEF equals the committed
+one of full-9, and the three Liberty files were committed from this run.
+
+``signoff run signoff/ouzel_stch.toml -j 12 --record`` on it gave::
+
+    SIGNOFF PASS ouzel_stch: 28 passed; not applicable: lock, frozen,
+    antenna, levels, faults, record
+
+and wrote runs/signoff.csv, and ``make own-checks`` passed every own
+check. The main figures are listed below beside head-2's, which signed
+off full-10's layout.
+
+===============================  ========================  ========================
+Figure                           head-2                    head-3
+===============================  ========================  ========================
+setup, func SS / TT / FF (ps)    +9.6 / +125.6 / +179.8    +0.3 / +141.7 / +200.1
+hold, SS / FF (ps)               +22.0 / +10.7             +24.8 / +11.3
+mean clk arrival, SS (ps)        378.8                     356.0
+worst clock-pin slew, TT (ps)    44.0                      45.0
+synthesized / placed cells       57,972 / 64,586           57,544 / 64,113
+utilization, final               60.6 %                    60.4 %
+wire length (um)                 430,268                   426,491
+SLVT share                       11.0 %                    10.7 %
+static drop in the block         1.37 %                    0.97 %
+power (mW)                       97.07                     97.13
+===============================  ========================  ========================
+
+The worst static drop moved from a clock buffer of the free tree (9.57 mV
+on VDD at ``clkbuf_5_29__f_clk_regs`` in head-2) to a tile bank (6.82 mV at
+``u_cache1.u_bank1``), with VSS unchanged at 6.51 mV. The cause was not
+looked into further.
+
+``make signoff`` of f3a5f19, which commits these views and the record, on
+the same build then gave SIGNOFF PASS of ouzel_stch with 29 checks, record
+among them, and every own check passed again.
+
+The setup margin at SS is thin. The worst path is again a tag set gate
+enable, ``u_cache0.cache_d_pf_row_a[15]`` to ``u_cache0.g_tag[19]``, with
++0.3 ps, and the worst arithmetic stage is bilinear B1 with +9.7 ps.
+
+The layout picture runs/final.png is head-3's
+build/ouzel_stch/reports/final.png, scaled to 600 pixels wide with 256
+colours by ImageMagick's ``convert``. The excerpts of this record are in
+runs/synthesis_repeat/: the block's sign-off of full-14 and head-3, the
+own checks of head-3, and the integration level's sign-off, port margins
+and flat timing below.
+
+5. Integration level on the new views
+=====================================
+
+In the same ``make signoff``, the integration level was built again on the
+committed views of head-3 (run top-12). Its sign-off passed 26 checks,
+levels among them, left ir open on its listed tool limit (4.34 % and
+5.56 %, as before) and failed record alone::
+
+    FAIL  record  17 of 18 items passed
+          fail setup_slack_ns: 0.016738, recorded as 0.03494 (within 0.0178)
+
+The recorded figure was top-9's, on full-9's views. The worst setup slack
+moved from ``desc_valid`` (+34.9 ps) to ``m_axi_rresp[1]`` (+16.7 ps), and
+the worst hold slack is +30.3 ps at FF on ``apb_pwdata[22]``
+(port_margins_top12.txt). The project's mesh drop read 0.271 % and 0.278 %
+as before, and flat-11 found all 28 comparisons within their bounds
+(flat_timing_flat11.txt). ``make signoff`` exited with status 2, because
+the top's sign-off failed.
+
+The top's sign-off was then run again with ``--record`` on the same build
+(top-13, signoff_top13.txt)::
+
+    SIGNOFF OPEN ouzel_top (not signed off): 26 passed; open: ir; not
+    applicable: lock, frozen, antenna, rebuilt, goals, faults, record
+
+and its rows of runs/signoff.csv now hold the figures of this layout.
+
+6. CI
+=====
+
+``.ci/run`` on a clean clone of 2d807d9 with an empty ``HOME`` (run ci-7),
+held to three cores beside full-14's detailed route, passed in 1,108 s.
+Its flow through global placement used the staged synthesis.
+
+7. full-15
+==========
+
+full-15 is ``make signoff`` from a clean checkout of f3a5f19 at 12
+threads, in a checkout of another name but the same path length as
+full-14's. Its netlist, floorplan, placement, clock tree and global route
+databases are byte-identical to full-14's. The run had reached the
+detailed route when this record was written, and its later stages and
+sign-off are not recorded here.
