@@ -758,3 +758,13 @@ global route itself. DRC is the sign-off count on the GDS.
      - synth.v, 2_floorplan, 3_place, 4_cts and 5_1_grt databases
        byte-identical to full-14's
      - synthesis_repeat.rst
+   * - ci-8
+     - 7549493
+     - .ci/run on a clean clone with an empty HOME, three cores
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 1,100 s
+     - synthesis_repeat.rst

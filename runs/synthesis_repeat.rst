@@ -245,7 +245,9 @@ and its rows of runs/signoff.csv now hold the figures of this layout.
 
 ``.ci/run`` on a clean clone of 2d807d9 with an empty ``HOME`` (run ci-7),
 held to three cores beside full-14's detailed route, passed in 1,108 s.
-Its flow through global placement used the staged synthesis.
+Its flow through global placement used the staged synthesis. ci-8 did the
+same on a clean clone of 7549493, which holds head-3's views and record,
+and passed in 1,100 s beside full-15's detailed route.
 
 7. full-15
 ==========
