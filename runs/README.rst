@@ -749,14 +749,16 @@ global route itself. DRC is the sign-off count on the GDS.
      - synthesis_repeat.rst
    * - full-15
      - f3a5f19
-     - flow from a clean checkout; recorded through the global route
-     - -20.5
-     - -122
-     - +19.0 / +12.0
+     - flow from a clean checkout, views, block sign-off and own checks;
+       the integration level not recorded
+     - +0.3
      - 0
-     - -
-     - synth.v, 2_floorplan, 3_place, 4_cts and 5_1_grt databases
-       byte-identical to full-14's
+     - +24.8 / +11.3
+     - 0
+     - 0
+     - SIGNOFF PASS of ouzel_stch (29 checks), every own check passed;
+       stage databases byte-identical to full-14's, final database and
+       views to head-3's
      - synthesis_repeat.rst
    * - ci-8
      - 7549493

@@ -254,7 +254,18 @@ and passed in 1,100 s beside full-15's detailed route.
 
 full-15 is ``make signoff`` from a clean checkout of f3a5f19 at 12
 threads, in a checkout of another name but the same path length as
-full-14's. Its netlist, floorplan, placement, clock tree and global route
-databases are byte-identical to full-14's. The run had reached the
-detailed route when this record was written, and its later stages and
-sign-off are not recorded here.
+full-14's. Its netlist and every stage database from the floorplan to the
+ECO stage are byte-identical to full-14's, and its final database, DEF and
+netlist to head-3's. The views it wrote equal the committed ones, byte
+for byte. The stages took 6,279 s beside ci-8.
+
+Its sign-off of ouzel_stch gave (signoff_full15.txt)::
+
+    SIGNOFF PASS ouzel_stch: 29 passed; not applicable: lock, frozen,
+    antenna, levels, faults
+
+with every figure of the report equal to head-3's but the RTL simulation's
+run time, and every own check passed with head-3's lines. The
+integration level's flow, its sign-off and the flat timing of this run
+were still running when this record was written and are not recorded
+here, so full-15 is not yet a whole clean-checkout run of both levels.
