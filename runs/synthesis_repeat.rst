@@ -26,18 +26,18 @@ differs. The synthesis logs agree up to the technology mapping, where the
 order of the techmap templates and then ABC's result change. Further
 syntheses of the same files gave the results below (abc_summary.txt).
 
-===========================  ===================  ========  =========  ==========
-Run                          Checkout path        ABC gates  ABC delay  synth.v
-===========================  ===================  ========  =========  ==========
-full-10 (earlier session)    27 characters        48,515    1,099.4    99064403
-full-13                      27 characters        48,643    1,114.3    ecc39d33
-syn-1 (FLOW_THREADS=4)       25 characters        48,942    1,061.4    9e83cbc6
-syn-2a and syn-2b            24 characters each   48,910    1,070.2    95a281d5
-syn-3a (``env -i``)          24 characters        48,417    1,089.1    d1637d97
-syn-3b (``env -i``)          33 characters        48,536    1,124.3    ddd7875b
-syn-4a and syn-4b (staged)   24 and 33            48,087    1,092.6    2fa55238
-full-14 (staged)             27 characters        48,087    1,092.6    2fa55238
-===========================  ===================  ========  =========  ==========
+===========================  ===================  =========  ==========  ==========
+Run                          Checkout path        ABC gates  ABC delay   synth.v
+===========================  ===================  =========  ==========  ==========
+full-10 (earlier session)    27 characters        48,515     1,099.4     99064403
+full-13                      27 characters        48,643     1,114.3     ecc39d33
+syn-1 (FLOW_THREADS=4)       25 characters        48,942     1,061.4     9e83cbc6
+syn-2a and syn-2b            24 characters each   48,910     1,070.2     95a281d5
+syn-3a (``env -i``)          24 characters        48,417     1,089.1     d1637d97
+syn-3b (``env -i``)          33 characters        48,536     1,124.3     ddd7875b
+syn-4a and syn-4b (staged)   24 and 33            48,087     1,092.6     2fa55238
+full-14 (staged)             27 characters        48,087     1,092.6     2fa55238
+===========================  ===================  =========  ==========  ==========
 
 Yosys orders some of its work by memory address. With address
 randomization off, as the flow has run it since full-7, the addresses
