@@ -229,7 +229,9 @@ block sign-off passed, and flat-6 the flat timing of both
 (runs/release_second.rst). top-4, full-5 and flat-4 covered the same
 findings for release 1.0 (runs/release.rst). On the views committed from
 head-3, top-12 and top-13 gave the same results, with ir open as before,
-and flat-11 passed all 28 comparisons (runs/synthesis_repeat.rst).
+and flat-11 passed all 28 comparisons. The clean-checkout run full-16,
+the run of release 1.2, rebuilt those views byte for byte, and its top-14
+and flat-12 gave the same results again (runs/synthesis_repeat.rst).
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,10 @@ on the views committed under views/, which come from the final database of
 run head-3, the layout of the clean-checkout run full-14 with its finish
 stage run again (runs/synthesis_repeat.rst). The block is signed off there
 (SIGNOFF PASS). The top's sign-off is OPEN on its listed ir tool limit
-(section 5.4). The views of release 1.1 are those of full-9, with the top
+(section 5.4). Run full-16, ``make signoff`` from a clean checkout of
+17ab80e and the run of release 1.2, rebuilt the same views byte for byte,
+signed the block off again and gave the same figures at the top (top-14,
+27 checks passed, ir open). The views of release 1.1 are those of full-9, with the top
 built on them in top-6 and top-7 (runs/release_second.rst), and those of
 release 1.0 are full-5's, with top-4 (runs/release.rst).
 
@@ -308,7 +311,9 @@ FF, while the flat netlist times the synchronizer's SETN with 0.854 /
 0.869 ns. With the reset arcs written as in section 1.1, top-10 reads
 0.850 / 0.867 ns, and flat-9 finds all 28 comparisons within their bounds
 (runs/reset_arcs.rst). On head-3's layout, flat-11 again finds all 28
-comparisons within their bounds.
+comparisons within their bounds, and flat-12 in full-16 gives flat-11's
+lines. top-14 in full-16 passed 27 checks, record among them, with
+top-12's figures and ir open.
 
 6. Resets, scan and mode
 ========================

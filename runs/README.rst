@@ -750,7 +750,8 @@ global route itself. DRC is the sign-off count on the GDS.
    * - full-15
      - f3a5f19
      - flow from a clean checkout, views, block sign-off and own checks;
-       the integration level not recorded
+       the integration level's flow stopped by the session's end in its
+       global route
      - +0.3
      - 0
      - +24.8 / +11.3
@@ -769,4 +770,48 @@ global route itself. DRC is the sign-off count on the GDS.
      - -
      - -
      - passed in 1,100 s
+     - synthesis_repeat.rst
+   * - full-16
+     - 17ab80e
+     - make signoff from a clean checkout: flow, views, block sign-off,
+       own checks, integration level and flat timing
+     - +0.3
+     - 0
+     - +24.8 / +11.3
+     - 0
+     - 0
+     - SIGNOFF PASS of ouzel_stch (29 checks), every own check passed;
+       every database byte-identical to full-15's, views to the
+       committed ones; 7,590 s
+     - synthesis_repeat.rst
+   * - top-14
+     - as full-16
+     - ouzel_top flow and sign-off in full-16
+     - +16.7
+     - 0
+     - +30.3 (FF)
+     - -
+     - 0
+     - SIGNOFF OPEN (ir, a listed tool limit, 4.34 % and 5.56 % with
+       signoff 1.6d); 27 checks passed, record among them
+     - synthesis_repeat.rst
+   * - flat-12
+     - as full-16
+     - flat timing of full-16 and top-14
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28 of 28 comparisons within bound, flat-11's lines
+     - synthesis_repeat.rst
+   * - path-1
+     - f3a5f19 at a 56-character path
+     - floorplan to global route from full-15's netlist
+     - -20.5
+     - -122.1
+     - +19.0 / +12.0
+     - 0
+     - -
+     - every stage database byte-identical to full-15's
      - synthesis_repeat.rst

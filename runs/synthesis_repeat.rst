@@ -195,8 +195,20 @@ power (mW)                       97.07                     97.13
 
 The worst static drop moved from a clock buffer of the free tree (9.57 mV
 on VDD at ``clkbuf_5_29__f_clk_regs`` in head-2) to a tile bank (6.82 mV at
-``u_cache1.u_bank1``), with VSS unchanged at 6.51 mV. The cause was not
-looked into further.
+``u_cache1.u_bank1``), with VSS unchanged at 6.51 mV. The average drop
+on VDD is 1.71 mV in both runs. The node voltages of the two sign-off
+runs (ir/VDD.voltage.csv) show that head-2's worst node is a hot spot of
+one cell: ``clkbuf_5_29__f_clk_regs``, a BUFx16f leaf driver of the free
+tree drawing 22.2 uW, stands at the left end of the row at y = 187.65 um,
+where the rows meet the SRAM column and their rails are fed from the
+right only. Its row read 9.57 mV there against 3.5 to 5.2 mV in the rows
+above and below. In head-3 the leaf drivers were placed again by the new
+clock stage, and the one in that corner (``clkbuf_5_21__f_clk_regs``,
+18.8 uW) stands on the top row at y = 190.89 um, which reads 6.75 mV,
+while the row at y = 187.65 um reads 5.2 mV. The worst figure of the
+block thus follows where the tree's largest leaf drivers land at the row
+ends beside the SRAM column; the grid and the total current did not
+change.
 
 ``make signoff`` of f3a5f19, which commits these views and the record, on
 the same build then gave SIGNOFF PASS of ouzel_stch with 29 checks, record
@@ -266,6 +278,72 @@ Its sign-off of ouzel_stch gave (signoff_full15.txt)::
 
 with every figure of the report equal to head-3's but the RTL simulation's
 run time, and every own check passed with head-3's lines. The
-integration level's flow, its sign-off and the flat timing of this run
-were still running when this record was written and are not recorded
-here, so full-15 is not yet a whole clean-checkout run of both levels.
+integration level's flow was in its global route when the session ended,
+which stopped the run, so full-15 has no sign-off of the integration
+level and no flat timing, and is not a whole clean-checkout run of both
+levels. full-16 below is.
+
+8. full-16
+==========
+
+full-16 is ``make signoff`` from a clean checkout of 17ab80e at 12
+threads, in a checkout whose path has full-15's length. 17ab80e differs
+from f3a5f19 only in records: the README, the integration notes, the
+review table, runs/ and the pending list, with runs/signoff.csv holding
+top-13's rows of the integration level. The run took 7,590 s from
+synthesis to the flat timing, with path-1 (section 9) beside it, and
+``make`` exited with status 0.
+
+Its netlist and every stage database from the floorplan to the ECO
+stage, and its final database, DEF and netlist, are byte-identical to
+full-15's (``cmp``). The GDS differs only in the dates of its library
+and structure headers (182 records), and the SPEF views only in their
+``*DATE`` line. The LEF, the three Liberty files, the netlist and the
+SDCs of the views equal the committed ones byte for byte, and the layout
+picture equals head-3's.
+
+Its sign-off of ouzel_stch gave (signoff_full16.txt)::
+
+    SIGNOFF PASS ouzel_stch: 29 passed; not applicable: lock, frozen,
+    antenna, levels, faults
+
+and every figure of its report equals head-3's but the RTL simulation's
+run time (15.4 s against 12.2 s). Every own check passed with head-3's
+lines (own_checks_head3.txt): the stage table, register fanout (44),
+SLVT share (10.7 %), utilization and outline, the clock report (2,116
+port registers within 30 ps), scan shift through all 8 chains and the
+four-state reset simulation.
+
+The integration level was then built on the committed views (run
+top-14) and signed off (signoff_top14.txt)::
+
+    SIGNOFF OPEN ouzel_top (not signed off): 27 passed; open: ir; not
+    applicable: lock, frozen, antenna, rebuilt, goals, faults
+
+Record now passes with the rows that top-13 wrote, and ir stays open on
+its listed tool limit with the same figures as top-12, 4.34 % on VDD and
+5.56 % on VSS, with signoff 1.6d. Every figure of the top's report
+equals top-12's but the RTL simulation's run time. The project's mesh
+drop read 0.271 % and 0.278 %, and the flat timing of both levels
+(run flat-12) found all 28 comparisons within their bounds, with the
+lines of flat-11.
+
+full-16 is thus the first whole clean-checkout run of both levels on
+this layout: ouzel_stch signs off with SIGNOFF PASS, and ouzel_top is
+open only on the listed tool limit of its ir check.
+
+9. Stages at another path length
+================================
+
+Section 1 showed that Yosys's netlist moved with the checkout's path, and
+full-14 and full-15 were made in checkouts whose paths have the same
+length (27 characters), so they did not show whether the OpenROAD stages
+move with it. Run path-1 took a clean checkout of f3a5f19 at a path of
+56 characters, gave it full-15's synthesized netlist (which section 1
+shows to be the same at any path) and ran ``make`` of the floorplan,
+placement, clock and global-route stages at 12 threads beside full-16.
+Each of 2_floorplan.odb, 3_1_global.odb, 3_place.odb, 4_1_tree.odb,
+4_cts.odb and 5_1_grt.odb is byte-identical to full-15's (``cmp``). The
+detailed route, the ECO stage and the finish were not run at that path,
+so the stages from the detailed route on are shown to repeat only at the
+same path length.
