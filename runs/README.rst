@@ -807,11 +807,22 @@ global route itself. DRC is the sign-off count on the GDS.
      - synthesis_repeat.rst
    * - path-1
      - f3a5f19 at a 56-character path
-     - floorplan to global route from full-15's netlist
-     - -20.5
-     - -122.1
-     - +19.0 / +12.0
+     - floorplan to finish from full-15's netlist
+     - +0.3
      - 0
+     - +24.8 / +11.3
+     - 0
+     - not run
+     - every stage database and the final database byte-identical to
+       full-15's
+     - synthesis_repeat.rst
+   * - ci-9
+     - f5e57e7
+     - .ci/run on a clean clone with an empty HOME, three cores
      - -
-     - every stage database byte-identical to full-15's
+     - -
+     - -
+     - -
+     - -
+     - passed in 1,094 s
      - synthesis_repeat.rst

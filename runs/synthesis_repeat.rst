@@ -260,6 +260,8 @@ held to three cores beside full-14's detailed route, passed in 1,108 s.
 Its flow through global placement used the staged synthesis. ci-8 did the
 same on a clean clone of 7549493, which holds head-3's views and record,
 and passed in 1,100 s beside full-15's detailed route.
+ci-9 did the same on a clean clone of f5e57e7, which records full-16,
+and passed in 1,094 s beside path-1's detailed route and ECO stage.
 
 7. full-15
 ==========
@@ -338,12 +340,16 @@ open only on the listed tool limit of its ir check.
 Section 1 showed that Yosys's netlist moved with the checkout's path, and
 full-14 and full-15 were made in checkouts whose paths have the same
 length (27 characters), so they did not show whether the OpenROAD stages
-move with it. Run path-1 took a clean checkout of f3a5f19 at a path of
-56 characters, gave it full-15's synthesized netlist (which section 1
-shows to be the same at any path) and ran ``make`` of the floorplan,
-placement, clock and global-route stages at 12 threads beside full-16.
-Each of 2_floorplan.odb, 3_1_global.odb, 3_place.odb, 4_1_tree.odb,
-4_cts.odb and 5_1_grt.odb is byte-identical to full-15's (``cmp``). The
-detailed route, the ECO stage and the finish were not run at that path,
-so the stages from the detailed route on are shown to repeat only at the
-same path length.
+move with it. Run path-1 took a clean checkout
+of f3a5f19 at a path of 56 characters, gave it full-15's synthesized
+netlist (which section 1 shows to be the same at any path) and ran
+``make`` of the stages from the floorplan to the finish at 12 threads,
+beside full-16 and ci-9. Each of
+2_floorplan.odb, 3_1_global.odb, 3_place.odb, 4_1_tree.odb, 4_cts.odb,
+5_1_grt.odb, 5_2_route.odb and 5_3_eco.odb, and the final database, DEF
+and netlist, is byte-identical to full-15's (``cmp``), and the final SPEF
+differs only in its ``*DATE`` line. Its ECO summary gives full-15's
+figures (+0.3 ps of setup at SS, +24.8 ps and +11.3 ps of hold at SS and
+FF, 0 detailed-route markers). The detailed route took 2,444 s and the
+ECO stage 1,742 s. The GDS, the views and sign-off were not run at
+that path.
