@@ -774,7 +774,8 @@ global route itself. DRC is the sign-off count on the GDS.
    * - full-16
      - 17ab80e
      - make signoff from a clean checkout: flow, views, block sign-off,
-       own checks, integration level and flat timing
+       own checks, integration level (top-14) and flat timing (flat-12);
+       then --release of ouzel_stch and three more drc draws
      - +0.3
      - 0
      - +24.8 / +11.3
@@ -782,7 +783,8 @@ global route itself. DRC is the sign-off count on the GDS.
      - 0
      - SIGNOFF PASS of ouzel_stch (29 checks), every own check passed;
        every database byte-identical to full-15's, views to the
-       committed ones; 7,590 s
+       committed ones; 7,590 s; SIGNOFF PASS with the release bars; each
+       drc draw passed
      - synthesis_repeat.rst
    * - top-14
      - as full-16

@@ -330,9 +330,21 @@ drop read 0.271 % and 0.278 %, and the flat timing of both levels
 (run flat-12) found all 28 comparisons within their bounds, with the
 lines of flat-11.
 
+The command refuses ``--record`` together with ``--release``, and
+``make signoff`` runs neither, so the release bars had a run of their
+own on full-16's build, ``signoff run signoff/ouzel_stch.toml --release
+-j 6 --out build/signoff/ouzel_stch_release``. It gave SIGNOFF PASS with
+29 checks passed, record among them, and the report marked as a release
+(signoff_full16_release.txt). Three more draws of the drc check on the
+same build, ``--only drc --seed N -j 2`` with N of 1, 2 and 3, each with
+its own ``--out``, passed as well, each on 56 of the die's 280 windows
+with 0 markers in the judged rules. Which windows the draws share was
+not counted.
+
 full-16 is thus the first whole clean-checkout run of both levels on
-this layout: ouzel_stch signs off with SIGNOFF PASS, and ouzel_top is
-open only on the listed tool limit of its ir check.
+this layout: ouzel_stch signs off with SIGNOFF PASS, with the release
+bars too, and ouzel_top is open only on the listed tool limit of its ir
+check. Release 1.2 is a tag on the commit that records it.
 
 9. Stages at another path length
 ================================
