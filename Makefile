@@ -110,8 +110,11 @@ reports: $(BUILD)/3_place.odb
 $(BUILD)/cts.inputs: FORCE | $(BUILD)/3_place.odb
 	$(call record_inputs,$@,$(CTS_IN))
 
+# The tree and its late gates, then the leaves, balance and repair in a
+# session of their own (flow/ouzel_stch/clock.tcl, late clock gates)
 $(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
-	$(call run_logged,4_cts,$(OPENROAD) $(BLOCK)/clock.tcl)
+	$(call run_logged,4_1_tree,FLOW_STOP=trunk $(OPENROAD) $(BLOCK)/clock.tcl)
+	$(call run_logged,4_cts,FLOW_START=leaves $(OPENROAD) $(BLOCK)/clock.tcl)
 
 $(BUILD)/grt.inputs: FORCE | $(BUILD)/4_cts.odb
 	$(call record_inputs,$@,$(GRT_IN))

@@ -286,3 +286,146 @@ and flat-12 gave the same results again (runs/synthesis_repeat.rst).
        limit, because its solver puts the block's current at the block's
        centre, and the project's mesh drop stands in for it with 0.271 %
        on VDD and 0.278 % on VSS against 1.0 % (integration 4.3).
+
+5. Findings of the clock network review
+=======================================
+
+The plan to rebuild the clock network for power was reviewed against its
+budgets by a reviewer with no part in it, who recomputed them from the
+sign-off reports of release 1.2. Run full-17 is the release run of the
+rebuilt network (release 1.3), and the findings below name the checks and
+reports of that run that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - The clock stage estimated every clock wire at the 19.3 ohm/um of
+       M5, but 7,651 of the 9,957 um of routed leaf wire lies on M2 and M3
+       (46.2 and 36.3 ohm/um). A leaf limited by its wire reads nearly the
+       same slew at every corner (``u_cache1.cache_t_fy[2]_reg`` has 47.0,
+       45.0 and 45.2 ps at SS, TT and FF), and leaves estimated at 50 ps
+       reached 61.0 ps at TT in closure-1.
+     - high
+     - Leaves are capped at about 45 ps on the clock stage's SS estimate,
+       with leaf wire taken at the resistance of M3. The TT slew at the
+       clock pins is checked after global routing.
+     - Clock report and sign-off clocks check of full-17.
+   * - C2
+     - The position of a gate cannot replace balancing cells. A gate leads
+       its registers by whole buffer stages (31 to 49 ps each at SS), and
+       moving it along a branch gives about 11 ps per 50 um. Wire delay
+       does not shrink at FF, so a group balanced by wire at SS arrives
+       about 14 ps late at FF, more than the +11.3 ps hold margin of
+       release 1.2.
+     - high
+     - Small delay cells in front of the gates hold every gated group
+       within 5 ps of the free tree at SS and FF.
+     - Clock report by group, and setup and hold of full-17.
+   * - C3
+     - The port register window of 30 ps either side of the mean is wider
+       than the input budgets. ``m_axi_rresp[1]`` reaches
+       ``u_fill.fill_r_error_reg`` with +10.4 ps at SS while that register
+       sits 6.5 ps after the mean, and the worst ``desc_`` and ``pix_``
+       inputs fail when their registers are about 30 ps early. A trial
+       tree had ``u_fill.slot_count[2]`` 29 ps early, with -21.8 ps from
+       ``m_axi_arready``.
+     - medium
+     - The limits at SS are one-sided. AXI capture registers are clocked
+       no earlier than the mean, and descriptor and pixel capture
+       registers no earlier than 20 ps before it.
+     - Clock report and port slack of full-17.
+   * - C4
+     - Clocking the enable register of a tag gate no later than its gate
+       moves whole groups. The launching register of the worst path sits
+       at the mean, and the 132 ps of skew comes from the tag gate leading
+       its own 13 registers by about 80 ps. Moving the 204 registers of
+       the ``d_clk`` group 80 ps early, or the 832 tag registers 80 ps
+       late, would drive 208 tag hold endpoints negative at FF.
+     - medium
+     - Each tag enable is budgeted as the subtree delay of its gate plus
+       variation within the 132 ps. The tag subtrees are no deeper than in
+       release 1.2, and both groups stay at the mean.
+     - Setup at SS and hold at FF of full-17.
+   * - C5
+     - The power target closed only at the slew cap. The network draws
+       9.39 mW, of which 1.85 mW charges sink pins and 0.81 mW leaf wire
+       that no rebuild removes. Slower edges raise the internal power of
+       the flip-flops by 0.18 to 0.33 mW, and leaf buffers of any size
+       cost about the same energy per flip-flop served at the same slew.
+       Fuller leaves give a network of about 4.6 to 5.1 mW and a logic
+       power of 21.1 to 21.7 mW, which left a target of 21.8 mW almost no
+       reserve.
+     - medium
+     - A power budget for each part of the network, with a reserve, is
+       given in the specification, section 6.4 (Clock network power), and
+       the target is 22.0 mW.
+     - Power table of full-17 against the budget.
+
+6. Findings of the functional ECO review
+========================================
+
+A functional ECO that would refuse START with ``OUT_STRIPS`` or
+``OUT_ROWS`` at 0 was reviewed against the interface, the register RTL, the
+testbench notes and the sign-off ECO checks. It was withdrawn on the first
+finding, and E2 to E4 apply to the next ECO. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The hazard that the ECO guards against does not exist in the RTL.
+       With ``OUT_STRIPS`` or ``OUT_ROWS`` at 0, START is accepted,
+       the core copies the configuration, and the frame meets its end
+       condition one cycle later. ``desc_ready`` stays low, no read or
+       pixel is issued, and BUSY falls a few ``apb_clk`` cycles after the
+       write. The counters and ERRORS are cleared and both tile caches
+       invalidated, as for any frame.
+     - high
+     - No ECO. The interface (7.3) is corrected to describe the empty
+       frame that the RTL runs.
+     - A testbench episode that starts a frame with each register at 0 and
+       checks that BUSY falls. The testbench is locked for the clock
+       network release, so the episode is listed as pending in the
+       sign-off (``empty_frame_bench``) until it can be added.
+   * - E2
+     - The integration level of an ECO would simulate the old RTL. The
+       top's design file lists the block's RTL files, which stay unpatched
+       under the ECO rule, and the levels check compares only those top
+       RTL files that appear among the inputs of the block run.
+     - medium
+     - An ECO gets a top design file of its own, which lists the patched
+       copy, and a top configuration of its own.
+     - Integration level sign-off of the next ECO.
+   * - E3
+     - A LEF rebuilt from another folder differs in its header. The views
+       script names the database path in the first comment of the LEF, and
+       the rebuilt-views check compares tokens, so the LEF of an ECO
+       written from its own folder differs from the committed LEF in one
+       token while every pin and obstruction is equal.
+     - low
+     - An ECO commits its views as its own, each with a rebuilt entry of
+       its own, and its record states what differs.
+     - Sign-off of the next ECO.
+   * - E4
+     - Two refusal rules would meet during a core reset. A START written
+       while CORE_RESET is set is dropped without ``apb_pslverr``
+       (interface 8.1), while the ECO would have answered the same write
+       with ``apb_pslverr`` when either register is 0.
+     - low
+     - Moot, because the ECO is withdrawn. A later change to refusals
+       states which rule applies where two meet, and tests a START during
+       a long ``rst_n`` with a register at 0.
+     - The next ECO that changes refusals.

@@ -459,8 +459,7 @@ it to be refused.
 7.3 Frame start and end
 -----------------------
 
-``OUT_STRIPS`` and ``OUT_ROWS`` must not be 0 at START, because such a
-frame has no end. A write of 1 to START sets BUSY and sends a start request to the core. On
+A write of 1 to START sets BUSY and sends a start request to the core. On
 the request the core copies the configuration, clears the counters and
 ERRORS, invalidates both tile caches, resets its strip and row counters and
 starts to accept descriptors. The frame ends when the last pixel of the
@@ -468,6 +467,17 @@ frame has been accepted on the output stream and no read is outstanding.
 BUSY then falls. BUSY stays set from the START write to the frame end, so
 no configuration write can land during a frame or while the request is in
 flight.
+
+A frame with ``OUT_STRIPS`` or ``OUT_ROWS`` at 0 is empty. Its START is
+accepted like any other, and the core copies the configuration, clears the
+counters and ERRORS and invalidates both tile caches. The frame then meets
+its end condition at once and runs for one ``clk`` cycle. ``desc_ready``
+stays low, so no descriptor is taken, and no read is issued and no pixel
+is output. BUSY falls a few ``apb_clk`` cycles after the START write, when
+the handshake of the start request has completed. ``CYCLE_COUNT`` then
+reads 1, and the other counters and ERRORS read 0. Note that
+``OUT_STRIPS`` resets to 0, so a START written before the frame size is
+set runs an empty frame.
 
 7.4 Order of requests on one resource
 -------------------------------------

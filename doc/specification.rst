@@ -337,18 +337,56 @@ and the rest is the block's limit in 1.1.
 --------------
 
 The ``clk`` pin is at the middle of the south edge. One tree reaches the
-flip-flops, the clock gates and the SRAM clock pins, with no separate macro
-tree. Gated stage groups are balanced against the free branches. Port
-registers on all four edges must lie within 30 ps of the mean arrival.
-``apb_clk`` enters from the west edge.
+flip-flops, the 91 clock gates and the SRAM clock pins, with no separate
+macro tree. ``apb_clk`` enters from the west edge. The tree is planned from
+its sinks for power, because its buffers draw most of the logic's power,
+and its rules are listed below.
+
+===========================  ===============================================
+Part                         Rule
+===========================  ===============================================
+leaves                       BUFx6f, up to 24 flip-flops within 30 um; a
+                             leaf whose clock pins read more than 45 ps on
+                             the clock stage's SS estimate, with the leaf
+                             wire at M3's resistance, is split in two
+upper tree and gate          BUFx6f
+subtrees
+SRAM clock pins              one BUFx12 each, fed from the nearest
+                             register leaf's input net
+gated groups                 within 5 ps of the free tree's mean arrival
+                             at SS and FF
+tag gate subtrees            one buffer between gate and registers
+port registers               within 30 ps of the mean arrival at every
+                             corner
+input capture registers      at SS, AXI no earlier than the mean, descriptor
+                             and pixel no earlier than 20 ps before it
+===========================  ===============================================
+
+Most leaf wire is routed on M2 and M3, and a leaf whose slew is set by its
+wire reads nearly the same slew at every corner, so the leaf cap is taken
+on M3's resistance rather than M5's. A larger leaf buffer drives more
+flip-flops only where the wire allows it, and a smaller one saves nothing
+for each flip-flop at the same slew. The TT slew at the clock pins is
+checked after the global route, against the 60 ps of the sign-off limit.
+
+The tree builder balances the gated groups against the free registers with
+chains of delay buffers, and leaves most tag groups late. Each late gate is
+lifted past as many buffers of its branch as make its group early, and
+every early group then gets a delay cell in front of its gate. The delay
+cell is stepped through eight cells of 20 to 40 ps at SS until its group
+is inside the window at both corners, and past the fastest cell the gate
+takes a faster threshold voltage. Wire detours cannot do this, because
+their delay does not shrink at FF.
 
 A clock gate's enable is checked against the gate's own clock pin, which
-the tree reaches 100 to 150 ps ahead of the registers that launch the
-enable. Each gate whose enable has less than the clock stage's 10 ps
-margin after the tree therefore takes the SLVT cell of its drive, whose
-setup at SS is about 20 ps shorter. From then on every cell that drives a
-clock net is kept out of the timing repairs, so that no repair changes the
-balanced tree.
+leads the gate's registers by the gate and its subtree. The tag set gates'
+enables come from registers at the mean arrival, so each tag enable has
+the period less its gate's subtree delay and the variation on it. Each
+gate whose enable has less than the clock stage's 10 ps margin after the
+tree takes the SLVT cell of its drive, whose setup at SS is about 20 ps
+shorter, and the groups are then balanced again. From then on every cell
+that drives a clock net is kept out of the timing repairs, so that no
+repair changes the balanced tree.
 
 6. Budgets
 ==========
@@ -385,3 +423,34 @@ wait in the pass queue. In a seam-only strip passq drains half a pixel a
 cycle and the credits bound the pixels in flight, so a pixel spends about
 33 cycles from issue to output beat there. This case leaves room for at
 most 11 stages added outside R and P within the 44-cycle limit.
+
+6.4 Clock network power
+-----------------------
+
+Release 1.2 takes 97.13 mW on the workload at the typical corner, of which
+the nine SRAMs take 71.44 mW and the logic 25.69 mW. The clock network
+draws 9.39 mW of the logic's power, from about 1,250 buffers (809 BUFx12,
+411 BUFx16f and 29 BUFx2) with about ten flip-flops on each leaf. The
+logic's power must fall to 22.0 mW or less at the same clock, outline and
+workload, with setup at SS no worse than +0.3 ps and hold positive at
+every corner. The budget of the network is given below, part by part, and
+each run of the tree is judged against it.
+
+=============================================  ============  ============
+Part                                           Release 1.2   Budget
+                                               (mW)          (mW)
+=============================================  ============  ============
+clock pins of flip-flops, gates and SRAMs      1.85          1.85
+leaf wire                                      0.81          0.81
+leaf buffers                                   about 5.3     1.2
+upper tree and balancing cells                 about 1.4     1.0
+flip-flop internal power from slower edges     0             0.33
+hold cells                                     0.45          0.45
+reserve                                                      0.4
+=============================================  ============  ============
+
+The first two parts are set by the sinks and their wire, and no tree
+removes them. Leaf buffers of any size cost about the same energy for each
+flip-flop served at the same slew, so the saving comes from filling the
+leaves to the slew cap. The budget gives a network of about 4.9 mW and a
+logic power of about 21.5 mW, within the target with the reserve.

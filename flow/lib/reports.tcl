@@ -84,6 +84,30 @@ proc port_register_pins {} {
   return [lsort -unique $pins]
 }
 
+# Clock pins of the registers that capture the inputs of each prefix, with
+# the earliest arrival allowed at SS before the mean, the tightest where
+# a register captures from several
+proc port_capture_limits {limits} {
+  set by_pin [dict create]
+  foreach {prefix limit} $limits {
+    set inputs [get_ports -quiet -filter "direction == input" ${prefix}*]
+    if {[llength $inputs] == 0} {
+      error "port_capture_limits: no input port matches ${prefix}*"
+    }
+    foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
+      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {$clock_pin eq ""} {
+        continue
+      }
+      set name [get_full_name $clock_pin]
+      if {![dict exists $by_pin $name] || $limit < [dict get $by_pin $name]} {
+        dict set by_pin $name $limit
+      }
+    }
+  }
+  return $by_pin
+}
+
 # Arrival of each port register against the mean of the registers of its
 # clock, as the SDC's port budgets count it
 proc clock_offsets {corners {port_pins {}}} {
@@ -108,6 +132,42 @@ proc clock_offsets {corners {port_pins {}}} {
     }
   }
   return $offsets
+}
+
+# The clock gate that a register's clock passes, or none
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Mean register arrival of each gated group and of the free tree, and its
+# offset from the free tree's, in ps
+proc clock_group_means {clock corner} {
+  lassign [::clock_arrival::measure $clock] name latencies means
+  set groups [dict create]
+  dict for {pin by_corner} $latencies {
+    dict lappend groups [clock_gate_of [sta::sta_to_db_pin $pin]] [expr {1e12 * [dict get $by_corner $corner]}]
+  }
+  set free [dict get $groups ""]
+  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set result [dict create]
+  foreach gate [lsort [dict keys $groups]] {
+    set arrivals [dict get $groups $gate]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set result $gate [list [llength $arrivals] $mean [expr {$mean - $free_mean}]]
+  }
+  return $result
 }
 
 # SRAM clock pins against the mean of the clk registers
@@ -158,6 +218,45 @@ proc write_clock_report {file corners} {
     }
   }
   puts "port registers [dict size $offsets], outside the limit $outside"
+
+  global port_early_limits
+  puts "\n==== input capture registers against their earliest arrival at SS"
+  set capture_limits [port_capture_limits $port_early_limits]
+  set early 0
+  dict for {pin limit} $capture_limits {
+    if {![dict exists $offsets $pin ss]} {
+      continue
+    }
+    set offset [lindex [dict get $offsets $pin ss] 1]
+    if {$offset < -$limit} {
+      incr early
+      puts [format "  early %-62s ss %+7.1f ps, limit -%d ps" $pin $offset $limit]
+    }
+  }
+  foreach {prefix limit} $port_early_limits {
+    set worst ""
+    dict for {pin pin_limit} $capture_limits {
+      if {$pin_limit == $limit && [dict exists $offsets $pin ss]} {
+        set offset [lindex [dict get $offsets $pin ss] 1]
+        if {$worst eq "" || $offset < $worst} {
+          set worst $offset
+        }
+      }
+    }
+    if {$worst ne ""} {
+      puts [format "capture %-8s ss earliest %+7.1f ps, limit -%d ps" $prefix $worst $limit]
+    }
+  }
+  puts "capture registers [dict size $capture_limits], early $early"
+
+  puts "\n==== gated groups against the free tree"
+  foreach corner $corners {
+    dict for {gate entry} [clock_group_means clk $corner] {
+      lassign $entry registers mean offset
+      puts [format "  group %-44s %-3s %4d registers mean %7.1f ps %+6.1f ps" \
+        [expr {$gate eq "" ? "free tree" : $gate}] $corner $registers $mean $offset]
+    }
+  }
 
   puts "\n==== SRAM clock pins against the mean arrival"
   dict for {pin by_corner} [sram_clock_offsets $corners] {

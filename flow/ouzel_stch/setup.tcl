@@ -130,10 +130,25 @@ set grt_setup_margin   5
 # ----------------------------------------------------------------------------
 set stage_corners      {ss ff}
 set clock_buffers      {BUFx12_ASAP7_75t_L}
-set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_wire_layer   M5
-set skew_buffer        BUFx2_ASAP7_75t_L
+# Leaves are filled to the slew cap, which the leaf wire on M2 and M3
+# sets rather than the buffer (specification, section 5.5).
+set clock_tree_buffer  BUFx6f_ASAP7_75t_L
+set clock_leaf_buffer  BUFx6f_ASAP7_75t_L
+set leaf_cluster_size  24
+set leaf_cluster_span  30
+set leaf_wire_layer    M3
+set leaf_slew_target   45.0
+# delay cells from the fastest to the slowest, about 20 to 40 ps at SS
+# into one clock pin, and the one tried first
+set delay_cells        {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+                        BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set delay_cell_start   3
 set port_skew_limit    30
+# one-sided limits at SS on the input capture registers: prefix, earliest
+set port_early_limits  {m_axi_ 0 desc_ 20 pix_ 20}
+# kept inside those limits at the clock stage, for the routed wire
+set port_skew_margin   2
 set gate_balance_limit 5
 set late_port_limit    8
 set hold_margin        12

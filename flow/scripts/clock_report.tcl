@@ -49,13 +49,29 @@ if {$registers == 0} {
   puts "FAIL  clock report: no port registers found"
   exit 1
 }
+if {![regexp {capture registers (\d+), early (\d+)} $text -> captures early]} {
+  puts "FAIL  clock report: no input capture register summary in $report"
+  exit 1
+}
+if {$captures == 0} {
+  puts "FAIL  clock report: no input capture registers found"
+  exit 1
+}
 foreach line [split $text \n] {
-  if {[regexp {^(mean arrival|port skew)} $line]} {
+  if {[regexp {^(mean arrival|port skew|capture )} $line]} {
     puts $line
   }
 }
+set failed 0
 if {$outside > 0} {
   puts "FAIL  clock report: $outside of $registers port register arrivals are more than $port_skew_limit ps from the mean"
+  set failed 1
+}
+if {$early > 0} {
+  puts "FAIL  clock report: $early of $captures input capture registers are earlier at SS than their limit"
+  set failed 1
+}
+if {$failed} {
   exit 1
 }
-puts "PASS  clock report: $registers port registers within $port_skew_limit ps of the mean arrival"
+puts "PASS  clock report: $registers port registers within $port_skew_limit ps of the mean arrival, $captures input capture registers within their limits at SS"
