@@ -113,8 +113,13 @@ proc print_eco_figures {stage figures} {
     [dict get $figures slew] [dict get $figures capacitance]]
 }
 
+# Setup counts as violated below the +0.3 ps of release 1.2, which a
+# release must not fall under.
+set eco_setup_floor 0.3
+
 proc violates {figures} {
-  return [expr {[dict get $figures setup_wns] < 0 || [dict get $figures hold_wns_ss] < 0
+  global eco_setup_floor
+  return [expr {[dict get $figures setup_wns] < $eco_setup_floor || [dict get $figures hold_wns_ss] < 0
     || [dict get $figures hold_wns_ff] < 0 || [dict get $figures slew] > 0
     || [dict get $figures capacitance] > 0}]
 }
