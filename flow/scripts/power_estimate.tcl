@@ -55,58 +55,69 @@ proc annotated {pin} {
 }
 
 # Unannotated buffers, inverters and delay cells copy their input's
-# activity, and their inputs that of the net's driver, until nothing moves.
-set pending {}
-foreach pin [get_pins -hierarchical *] {
-  if {![$pin is_pwr_gnd] && ![annotated $pin]} {
-    lappend pending $pin
+# activity, and their inputs that of the net's driver, walked back to the
+# first annotated pin.
+proc activity_of {pin} {
+  global resolved
+  set name [get_full_name $pin]
+  if {[info exists resolved($name)]} {
+    return $resolved($name)
   }
+  set resolved($name) {}
+  if {[annotated $pin]} {
+    set resolved($name) [lrange [get_property $pin activity] 0 1]
+    return $resolved($name)
+  }
+  set found {}
+  if {[get_property $pin direction] eq "input"} {
+    set net [get_nets -quiet -of_objects $pin]
+    set drivers [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+    if {[llength $drivers] == 1} {
+      set found [activity_of $drivers]
+    } elseif {[llength $drivers] == 0 && $net ne ""} {
+      set port [get_ports -quiet -of_objects $net]
+      if {$port ne "" && [info exists ::so::activity([get_name $port])]} {
+        set found $::so::activity([get_name $port])
+      }
+    }
+  } else {
+    set cell [get_cells -of_objects $pin]
+    set ref  [get_property $cell ref_name]
+    if {[regexp {^(BUF|INV|HB)} $ref]} {
+      set input [get_pins -quiet [get_full_name $cell]/A]
+      if {$input ne ""} {
+        set found [activity_of $input]
+        if {[llength $found] == 2 && [string match INV* $ref]} {
+          set found [list [lindex $found 0] [expr {1.0 - [lindex $found 1]}]]
+        }
+      }
+    }
+  }
+  if {[llength $found] == 2} {
+    lappend ::copies $pin $found
+  }
+  set resolved($name) $found
+  return $found
 }
+
+# Each activity set invalidates the propagated activities, which the next
+# query would compute again, so the copies are set once all are found.
+set copies {}
 set copied 0
-for {set pass 1} {$pass <= 40} {incr pass} {
-  set moved 0
-  set still {}
-  foreach pin $pending {
-    set before $moved
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    set direction [get_property $pin direction]
-    if {$direction eq "input"} {
-      set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
-      if {[llength $drivers] == 1 && [annotated $drivers]} {
-        sta::set_power_pin_activity $pin {*}[lrange [get_property $drivers activity] 0 1]
-        incr moved
-      } elseif {[llength $drivers] == 0} {
-        set port [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]
-        if {$port ne ""} {
-          set name [get_name $port]
-          if {[info exists ::so::activity($name)]} {
-            sta::set_power_pin_activity $pin {*}$::so::activity($name)
-            incr moved
-          }
-        }
-      }
-    } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
-      set input [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/A]
-      if {$input ne "" && [annotated $input]} {
-        lassign [get_property $input activity] density duty
-        if {[string match INV* $cell]} {
-          set duty [expr {1.0 - $duty}]
-        }
-        sta::set_power_pin_activity $pin $density $duty
-        incr moved
-      }
-    }
-    if {$moved == $before} {
-      lappend still $pin
-    }
+set left 0
+foreach pin [get_pins -hierarchical *] {
+  if {[$pin is_pwr_gnd] || [annotated $pin]} {
+    continue
   }
-  set pending $still
-  incr copied $moved
-  if {$moved == 0} {
-    break
+  if {[llength [activity_of $pin]] == 2} {
+    incr copied
+  } else {
+    incr left
   }
 }
-set left [llength $pending]
+foreach {pin found} $copies {
+  sta::set_power_pin_activity $pin {*}$found
+}
 
 # ----------------------------------------------------------------------------
 # Power by group
