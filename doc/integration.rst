@@ -196,7 +196,8 @@ top         its supply pins                  the block's M7 pins    1.0 %
 ---------------------
 
 top-12 draws 97.7 mW in all, in which the block counts with the 97.13 mW of
-head-3's sign-off report. The sign-off drop check fails, because its solver puts
+head-3's sign-off report. With the rebuilt clock network the block draws
+93.29 mW in run dev-1, of which its logic takes 21.85 mW. The sign-off drop check fails, because its solver puts
 the block's whole current on one node of each M7 strap at the block's
 centre, and most of what it reads is in the block's own M7. The project's
 mesh drop (``make top-mesh-drop``) spreads the block's current evenly over
@@ -238,16 +239,19 @@ so its SDCs count the budgets from virtual clocks ``clk_outside`` and
 register arrival at the session's corner, read from the figures
 ``clock_arrival_CLOCK_MODE_CORNER_ns`` of the block's own sign-off report.
 A session that reads these SDCs must hold one corner. The arrivals that
-top-12 used, from head-3's report, are listed below. Shift mode has the
-same figures.
+top-12 used, from head-3's report of release 1.2, and those of the rebuilt
+clock network in run dev-1, which views/ouzel_stch_clock.json now holds,
+are listed below. Shift mode has the same figures. The top has not yet
+been run on dev-1's views.
 
-======  ===========  ===============
-Corner  clk (ps)     apb_clk (ps)
-======  ===========  ===============
-SS      356.0        126.9
-TT      260.2        92.7
-FF      207.9        73.7
-======  ===========  ===============
+======  ===================  =====================
+Corner  clk (ps)             apb_clk (ps)
+        release 1.2 / dev-1  release 1.2 / dev-1
+======  ===================  =====================
+SS      356.0 / 366.0        126.9 / 150.5
+TT      260.2 / 258.3        92.7 / 105.3
+FF      207.9 / 198.5        73.7 / 80.3
+======  ===================  =====================
 
 5.3 Port budgets and margins
 ----------------------------

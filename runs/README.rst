@@ -828,3 +828,72 @@ global route itself. DRC is the sign-off count on the GDS.
      - -
      - passed in 1,094 s
      - synthesis_repeat.rst
+   * - tree-5
+     - fb9ae2f, trial flow files
+     - clock stage to the balance on full-16's placement, 8 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - BUFx6f leaves of 24 within 30 um on a BUFx12 tree; 21.88 mW of
+       logic estimated before balance and hold repair
+     - clock_power.rst
+   * - tree-8
+     - fb9ae2f, trial flow files
+     - clock stage to the port skew on full-16's placement, 8 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - BUFx6f tree, late gates lifted; 66 of 91 gated groups outside
+       5 ps with delay cells alone; 21.15 mW estimated before hold repair
+     - clock_power.rst
+   * - tree-10
+     - fb9ae2f, trial flow files
+     - as tree-8, stepped delay cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 46 of 91 groups outside 5 ps, worst +8.8 ps; 21.35 mW estimated
+       before hold repair
+     - clock_power.rst
+   * - tree-12
+     - fb9ae2f
+     - as tree-8, stepped cells and leaf threshold trim, 3 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 29 of 91 groups outside 5 ps, worst -10.6 ps at SS
+     - clock_power.rst
+   * - dev-1
+     - fb9ae2f, with e665c34's ECO stage
+     - make views from a clone at 12 threads, then make signoff of
+       ff764cd on its build (sign-off at 3 cores)
+     - +9.9
+     - 0
+     - +19.6 / +11.3
+     - 0
+     - 0
+     - 58,330 cells synthesized, 9,180.6 um2; logic 21.85 mW, block
+       93.29 mW; SIGNOFF FAIL of ouzel_stch on record alone (28 passed);
+       own clock report failed (12 port registers at up to +31.2 ps);
+       views committed in ff764cd
+     - clock_power.rst
+   * - full-17
+     - ff764cd
+     - make signoff from a clean clone beside the lock, 12 threads;
+       stopped by the session's end during the detailed route
+     - +1.9 at global route
+     - 0
+     - +19.9 / +11.7 at global route
+     - 0
+     - not run
+     - netlist and databases to 4_cts.odb byte-identical to dev-1's;
+       5_1_grt.odb differs in its bytes with the same figures
+     - clock_power.rst
