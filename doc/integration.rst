@@ -241,8 +241,9 @@ register arrival at the session's corner, read from the figures
 A session that reads these SDCs must hold one corner. The arrivals that
 top-12 used, from head-3's report of release 1.2, and those of the rebuilt
 clock network in run dev-1, which views/ouzel_stch_clock.json now holds,
-are listed below. Shift mode has the same figures. The top has not yet
-been run on dev-1's views.
+are listed below. Shift mode has the same figures. On dev-1's views the
+top's sign-off (top-15) reads +33.7 ps of setup at SS and +29.8 ps of
+hold at FF.
 
 ======  ===================  =====================
 Corner  clk (ps)             apb_clk (ps)

@@ -888,7 +888,8 @@ global route itself. DRC is the sign-off count on the GDS.
    * - full-17
      - ff764cd
      - make signoff from a clean clone beside the lock, 12 threads;
-       stopped by the session's end during the detailed route
+       stopped during the detailed route, since it could not finish in
+       the session
      - +1.9 at global route
      - 0
      - +19.9 / +11.7 at global route
@@ -896,4 +897,26 @@ global route itself. DRC is the sign-off count on the GDS.
      - not run
      - netlist and databases to 4_cts.odb byte-identical to dev-1's;
        5_1_grt.odb differs in its bytes with the same figures
+     - clock_power.rst
+   * - top-15
+     - ff764cd
+     - ouzel_top flow (3 threads) and sign-off on dev-1's views
+     - +33.7
+     - 0
+     - +29.8
+     - 0
+     - 0
+     - SIGNOFF FAIL: 25 passed, levels (block run FAIL) and record
+       (power 93.83 mW) failed, ir open (4.16 % / 5.34 %); mesh drop
+       0.260 % / 0.267 %
+     - clock_power.rst
+   * - flat-13
+     - ff764cd
+     - flat timing of dev-1 and top-15
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28 of 28 comparisons within bound
      - clock_power.rst

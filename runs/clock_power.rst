@@ -204,6 +204,12 @@ and the second round closed at +9.9 ps with 0 markers::
 The ECO stage now counts setup under +0.3 ps as a violation, so that a
 routed database between 0 and +0.3 ps also gets its round.
 
+The final layout of dev-1 is below. Its floorplan, macros and pins are
+release 1.2's.
+
+.. image:: clock_power/final_dev1.png
+   :width: 300
+
 8. Sign-off of dev-1 and run full-17
 ====================================
 
@@ -227,13 +233,26 @@ lock was N/A. The own clock report failed on 12 port registers
     capture registers 1067, early 0
     FAIL  clock report: 12 of 2116 port register arrivals are more than 30 ps from the mean
 
+The other own checks passed: stage table, register fanout (44), SLVT
+share (10.0 %), utilization and outline, the shift simulation of all 8
+chains and the four-state simulation. The integration level on dev-1's
+views (top-15, 3 threads) passed 25 checks, among them slack with +33.7 ps
+of setup and +29.8 ps of hold (+16.7 and +30.3 ps in top-14), and its ir
+item stays open under its tool row (4.16 % and 5.34 %). It failed levels,
+because the block's run said FAIL, and record, because its power moved
+(93.83 mW against 97.68 mW). The mesh drop reads 0.260 % on VDD and
+0.267 % on VSS. Flat timing of both levels (flat-13) found all 28
+comparisons within their bounds (flat_timing_flat13.txt).
+
 Run full-17 is ``make signoff`` from a clean clone of ff764cd at 12
 threads, in a folder beside the locked limits. Its netlist and its
 databases up to 4_cts.odb are byte-identical to dev-1's. Its 5_1_grt.odb
 differs from dev-1's in 384,617 bytes of the same file size, with the same
 wire length and slack at every step of the global route, and the stage
-that differs is not yet explained. The session ended before the run
-reached its detailed route's end, so release 1.3 has no clean-clone run.
+that differs is not yet explained. At its pace the run could not finish
+before the session's end, so it was stopped during its detailed route,
+which freed the cores for a CI run and for the integration level on
+dev-1's views. Release 1.3 therefore has no clean-clone run.
 
 9. What failed or went unchecked
 ================================
@@ -252,6 +271,6 @@ reached its detailed route's end, so release 1.3 has no clean-clone run.
 * The power script's estimates are from full-16's activity, whose names
   no longer match dev-1's netlist, so from dev-1 on only sign-off's power
   is quoted.
-* The integration level, flat timing, ``--release`` and the extra drc
-  draws were not run on dev-1's views. full-17 did not finish.
+* ``--release`` and the extra drc draws were not run on dev-1's build,
+  and full-17 did not finish.
 * runs/signoff.csv still holds release 1.2's figures.
