@@ -920,3 +920,14 @@ global route itself. DRC is the sign-off count on the GDS.
      - -
      - 28 of 28 comparisons within bound
      - clock_power.rst
+   * - ci-10
+     - 275f7f2
+     - .ci/run on a clean clone with an empty HOME, beside dev-1's
+       integration level
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 980 s
+     - clock_power.rst

@@ -273,4 +273,6 @@ dev-1's views. Release 1.3 therefore has no clean-clone run.
   is quoted.
 * ``--release`` and the extra drc draws were not run on dev-1's build,
   and full-17 did not finish.
+* CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of
+  275f7f2 in 980 s (ci-10).
 * runs/signoff.csv still holds release 1.2's figures.
