@@ -124,6 +124,43 @@ proc violates {figures} {
     || [dict get $figures capacitance] > 0}]
 }
 
+# ----------------------------------------------------------------------------
+# Clock rules on the routed tree
+# ----------------------------------------------------------------------------
+# Gated groups against the free tree at SS and FF, port registers against
+# the mean arrival and input capture registers against their one-sided
+# limits at SS, as the clock report judges them
+proc clock_misses {} {
+  global stage_corners gate_balance_limit port_skew_limit port_early_limits
+  set groups 0
+  set by_corner [dict create]
+  foreach corner $stage_corners {
+    dict set by_corner $corner [clock_group_means clk $corner]
+  }
+  dict for {gate entry} [dict get $by_corner ss] {
+    foreach corner $stage_corners {
+      if {$gate ne "" && abs([lindex [dict get $by_corner $corner $gate] 2]) > $gate_balance_limit} {
+        incr groups
+        break
+      }
+    }
+  }
+  set ports 0
+  set capture_limits [port_capture_limits $port_early_limits]
+  dict for {pin by_corner} [clock_offsets $stage_corners] {
+    dict for {corner entry} $by_corner {
+      set offset [lindex $entry 1]
+      if {abs($offset) > $port_skew_limit
+          || ($corner eq "ss" && [dict exists $capture_limits $pin] && $offset < -[dict get $capture_limits $pin])} {
+        incr ports
+        break
+      }
+    }
+  }
+  puts "eco.tcl: $groups gated groups more than $gate_balance_limit ps from the free tree, $ports port registers outside their limits"
+  return [expr {$groups + $ports}]
+}
+
 proc write_eco_summary {before after cells nets markers_before markers_after} {
   global report_dir build_dir eco_round eco_from summary_file
   set channel [open $summary_file w]
@@ -200,9 +237,10 @@ if {[info exists ::env(ECO_PARASITICS)]} {
 read_built_clock_constraints func $load_spef
 set before [eco_figures]
 print_eco_figures eco_before_round$eco_round $before
+set misses_before [clock_misses]
 step_done parasitics
 
-if {![violates $before]} {
+if {![violates $before] && $misses_before == 0} {
   file copy -force $build_dir/$eco_from.odb $build_dir/5_3_eco.odb
   write_eco_summary $before $before 0 0 $markers_before $markers_before
   puts "eco.tcl: nothing violates, 5_3_eco.odb is $eco_from.odb unchanged"
@@ -228,6 +266,187 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [net_pins $net]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Clock trims
+# ----------------------------------------------------------------------------
+# The clock stage balances the gated groups and places the port registers
+# on placement estimates, and the routed leaf wire moves them. In dev-1 the
+# tag groups of lens 1 came out up to 22.4 ps late at SS, most other
+# groups 5 to 21 ps early, and 12 AXI capture registers up to 1.2 ps past
+# the 30 ps window. The trims swap the threshold voltage of clock cells in
+# place, which keeps every wire, and they aim inside the limits by
+# trim_margin. A group steps the buffers of its deepest level first, then
+# each level above, then the gate itself when late or the delay cells in
+# front of it when early. A step that leaves its group no closer is undone
+# and the next level is tried.
+set trim_margin 1.0
+set trimmed [dict create]
+
+# The tree's cells carry dont_touch, which the swap must lift.
+proc step_threshold {inst direction} {
+  global trimmed
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t)_(R|L|SL)$} $master -> base vt]} {
+    return 0
+  }
+  set order [expr {$direction eq "faster" ? {R L SL} : {SL L R}}]
+  set index [lsearch -exact $order $vt]
+  if {$index == 2} {
+    return 0
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster ${base}_[lindex $order [expr {$index + 1}]]]
+  $inst setDoNotTouch $kept
+  dict set trimmed [$inst getName] 1
+  return 1
+}
+
+proc restore_master {inst master} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $kept
+}
+
+# Buffer levels below a gate, the deepest last, and the delay cells that
+# feed the gate alone
+proc gate_levels {gate} {
+  set inst   [[ord::get_db_block] findInst $gate]
+  set levels {}
+  set nets   [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set level {}
+    set next  {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set sink [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$sink getMaster] getName]]} {
+          lappend level $sink
+          lappend next [[$sink findITerm Y] getNet]
+        }
+      }
+    }
+    if {[llength $level] > 0} {
+      lappend levels $level
+    }
+    set nets $next
+  }
+  set front {}
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getITerms]] == 2 && [set driver [$net getFirstOutput]] ne "NULL"
+         && [string match gate_delay* [[$driver getInst] getName]]} {
+    lappend front [list [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list [lreverse $levels] $front]
+}
+
+proc group_errors {} {
+  global stage_corners
+  set errors [dict create]
+  foreach corner $stage_corners {
+    dict for {gate entry} [clock_group_means clk $corner] {
+      if {$gate ne ""} {
+        dict lappend errors $gate [lindex $entry 2]
+      }
+    }
+  }
+  return $errors
+}
+
+set group_step [dict create]
+set group_target [expr {$gate_balance_limit - $trim_margin}]
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set errors [group_errors]
+  set undo [dict create]
+  dict for {gate offsets} $errors {
+    set early [expr {[tcl::mathfunc::min {*}$offsets] < -$group_target}]
+    set late  [expr {[tcl::mathfunc::max {*}$offsets] > $group_target}]
+    if {$early == $late} {
+      continue
+    }
+    lassign [gate_levels $gate] levels front
+    set inst [[ord::get_db_block] findInst $gate]
+    set candidates [concat $levels [expr {$late ? [list [list $inst]] : $front}]]
+    set direction  [expr {$late ? "faster" : "slower"}]
+    set step [expr {[dict exists $group_step $gate] ? [dict get $group_step $gate] : 0}]
+    for {} {$step < [llength $candidates]} {incr step} {
+      set saved [lmap cell [lindex $candidates $step] {list $cell [[$cell getMaster] getName]}]
+      set moved 0
+      foreach cell [lindex $candidates $step] {
+        incr moved [step_threshold $cell $direction]
+      }
+      if {$moved > 0} {
+        dict set undo $gate $saved
+        break
+      }
+    }
+    dict set group_step $gate $step
+  }
+  if {[dict size $undo] == 0} {
+    break
+  }
+  set after_errors [group_errors]
+  set kept 0
+  dict for {gate saved} $undo {
+    set worst_before [tcl::mathfunc::max {*}[lmap offset [dict get $errors $gate] {expr {abs($offset)}}]]
+    set worst_after  [tcl::mathfunc::max {*}[lmap offset [dict get $after_errors $gate] {expr {abs($offset)}}]]
+    if {$worst_after < $worst_before - 0.2} {
+      incr kept
+      continue
+    }
+    foreach entry $saved {
+      restore_master {*}$entry
+    }
+    dict incr group_step $gate
+  }
+  puts "eco.tcl: group trim pass $pass, [dict size $undo] groups stepped, $kept kept"
+}
+
+# Port registers past the window take a faster driver, and early ones or
+# capture registers under their limit a slower one.
+set port_pins [port_register_pins]
+set capture_limits [port_capture_limits $port_early_limits]
+set port_target [expr {$port_skew_limit - $port_skew_margin}]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set faster [dict create]
+  set slower [dict create]
+  dict for {pin by_corner} [clock_offsets $stage_corners $port_pins] {
+    dict for {corner entry} $by_corner {
+      set offset [lindex $entry 1]
+      set floor  -$port_target
+      if {$corner eq "ss" && [dict exists $capture_limits $pin]} {
+        set floor [expr {$port_skew_margin - [dict get $capture_limits $pin]}]
+      }
+      set driver [[[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput] getInst]
+      if {$offset > $port_target} {
+        dict set faster [$driver getName] $driver
+      } elseif {$offset < $floor} {
+        dict set slower [$driver getName] $driver
+      }
+    }
+  }
+  set stepped 0
+  dict for {name driver} $faster {
+    if {![dict exists $slower $name]} {
+      incr stepped [step_threshold $driver faster]
+    }
+  }
+  dict for {name driver} $slower {
+    if {![dict exists $faster $name]} {
+      incr stepped [step_threshold $driver slower]
+    }
+  }
+  puts "eco.tcl: port trim pass $pass, [dict size $faster] late and [dict size $slower] early drivers, $stepped stepped"
+  if {$stepped == 0} {
+    break
+  }
+}
+puts "eco.tcl: [dict size $trimmed] clock cells trimmed"
+clock_misses
+step_done clock_trim
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -263,7 +482,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && ([lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] || [dict exists $trimmed $name])
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -544,7 +763,7 @@ if {$markers_after > 0} {
 # The next round runs in a session of its own, started by make once this
 # one has ended, because a round's detailed route held 28 GB in full-5 and
 # two of them do not fit in this machine's memory.
-if {[violates $after] && $eco_round < $eco_rounds} {
+if {([violates $after] || [clock_misses] > 0) && $eco_round < $eco_rounds} {
   puts "eco.tcl: round $eco_round leaves a violation, round [expr {$eco_round + 1}] follows on $eco_to.odb"
 } else {
   file copy -force $build_dir/$eco_to.odb $build_dir/5_3_eco.odb
