@@ -277,9 +277,9 @@ foreach net [$block getNets] {
 # the 30 ps window. The trims swap the threshold voltage of clock cells in
 # place, which keeps every wire, and they aim inside the limits by
 # trim_margin. A group steps the buffers of its deepest level first, then
-# each level above, then the gate itself when late or the delay cells in
-# front of it when early. A step that leaves its group no closer is undone
-# and the next level is tried.
+# each level above, then its gate when late, and then the delay cells in
+# front of the gate. A step that leaves its group no closer is undone and
+# the next level is tried.
 set trim_margin 1.0
 set trimmed [dict create]
 
@@ -369,7 +369,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     }
     lassign [gate_levels $gate] levels front
     set inst [[ord::get_db_block] findInst $gate]
-    set candidates [concat $levels [expr {$late ? [list [list $inst]] : $front}]]
+    set candidates [concat $levels [expr {$late ? [concat [list [list $inst]] $front] : $front}]]
     set direction  [expr {$late ? "faster" : "slower"}]
     set step [expr {[dict exists $group_step $gate] ? [dict get $group_step $gate] : 0}]
     for {} {$step < [llength $candidates]} {incr step} {
@@ -403,6 +403,101 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     dict incr group_step $gate
   }
   puts "eco.tcl: group trim pass $pass, [dict size $undo] groups stepped, $kept kept"
+}
+
+# A group whose own cells are used up steps a cell above its gate, the
+# lowest one whose every sink is a gate, none of a group outside the
+# window on the other side. The step stays when the gates' total excess
+# over the window falls. The tag groups of lens 1 hang in this way under shared
+# delay cells. Their gates then move with their registers, and the enable
+# paths that this shortens are left to the repair below.
+proc shared_sinks {inst} {
+  set gates {}
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink   [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$sink findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend gates [$sink getName]
+      } else {
+        return {}
+      }
+    }
+  }
+  return $gates
+}
+
+set blocked [dict create]
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set errors [group_errors]
+  set side [dict create]
+  dict for {gate offsets} $errors {
+    if {[tcl::mathfunc::min {*}$offsets] > $group_target} {
+      dict set side $gate faster
+    } elseif {[tcl::mathfunc::max {*}$offsets] < -$group_target} {
+      dict set side $gate slower
+    }
+  }
+  set stepped [dict create]
+  dict for {gate direction} $side {
+    set net [[[[ord::get_db_block] findInst $gate] findITerm CLK] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set upper [$driver getInst]
+      if {![string match BUF* [[$upper getMaster] getName]]} {
+        break
+      }
+      set name [$upper getName]
+      set gates [shared_sinks $upper]
+      if {[llength $gates] < 2 || [llength [lmap other $gates {
+            expr {[dict exists $side $other] && [dict get $side $other] ne $direction ? $other : [continue]}}]] > 0} {
+        break
+      }
+      if {![dict exists $blocked $name] && ![dict exists $stepped $name]} {
+        set master [[$upper getMaster] getName]
+        if {[step_threshold $upper $direction]} {
+          dict set stepped $name [list $upper $master $gates]
+          break
+        }
+      }
+      if {[dict exists $stepped $name]} {
+        break
+      }
+      set net [[$upper findITerm A] getNet]
+    }
+  }
+  if {[dict size $stepped] == 0} {
+    break
+  }
+  set after_errors [group_errors]
+  set kept 0
+  dict for {name entry} $stepped {
+    lassign $entry upper master gates
+    set excess_before 0.0
+    set excess_after  0.0
+    foreach gate $gates {
+      foreach offset [dict get $errors $gate] {
+        set excess_before [expr {$excess_before + max(0.0, abs($offset) - $group_target)}]
+      }
+      foreach offset [dict get $after_errors $gate] {
+        set excess_after [expr {$excess_after + max(0.0, abs($offset) - $group_target)}]
+      }
+    }
+    if {$excess_after < $excess_before - 0.2} {
+      incr kept
+    } else {
+      restore_master $upper $master
+      dict set blocked $name 1
+    }
+  }
+  puts "eco.tcl: shared trim pass $pass, [dict size $stepped] cells above gates stepped, $kept kept"
 }
 
 # Port registers past the window take a faster driver, and early ones or
