@@ -378,6 +378,18 @@ is inside the window at both corners, and past the fastest cell the gate
 takes a faster threshold voltage. Wire detours cannot do this, because
 their delay does not shrink at FF.
 
+The routed leaf wire moves the groups and the port registers away from the
+clock stage's estimates, most of all the tag groups of lens 1, whose
+leaves run along the pin channel. The ECO stage therefore trims them again
+on extracted parasitics, by swapping the threshold voltage of clock cells
+in place, which keeps every wire. A group steps the buffers below its gate
+first, deepest level first, then the gate and the delay cells in front of
+it, and last a shared cell above several gates whose sinks are all gates.
+A port register later than 28 ps at either corner takes a faster driver.
+A step changes a cell's delay about twice as much at SS as at FF, so a
+group whose routed wire leaves it late at FF and early at SS at once
+cannot be brought inside the window by these steps.
+
 A clock gate's enable is checked against the gate's own clock pin, which
 leads the gate's registers by the gate and its subtree. The tag set gates'
 enables come from registers at the mean arrival, so each tag enable has
