@@ -24,11 +24,11 @@ ouzel_top,core_area_um2,29692.6
 ouzel_top,die_area_um2,29835.6
 ouzel_top,excepted_endpoints,8
 ouzel_top,exceptions,18
-ouzel_top,hold_slack_ns,0.030283
+ouzel_top,hold_slack_ns,0.029767
 ouzel_top,max_delays_ns,5.889
 ouzel_top,period_ns,0.889
-ouzel_top,power_mw,97.6821
-ouzel_top,setup_slack_ns,0.016738
+ouzel_top,power_mw,93.8183
+ouzel_top,setup_slack_ns,0.030909
 ouzel_top,synth_cells,0
 ouzel_top,timed_endpoints,2022
 ouzel_top,wire_length_um,5658.86
