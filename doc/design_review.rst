@@ -292,9 +292,9 @@ and flat-12 gave the same results again (runs/synthesis_repeat.rst).
 
 The plan to rebuild the clock network for power was reviewed against its
 budgets by a reviewer with no part in it, who recomputed them from the
-sign-off reports of release 1.2. Run dev-1 built the rebuilt network and
-its sign-off covers the findings below. Its clean-clone run, full-17, has
-not yet finished, so release 1.3 is not made (runs/clock_power.rst).
+sign-off reports of release 1.2. Run dev-1 built the rebuilt network, and
+run dev-2 added the clock trims of the ECO stage on the routed tree. Their
+sign-off and own checks cover the findings below (runs/clock_power.rst).
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +316,7 @@ not yet finished, so release 1.3 is not made (runs/clock_power.rst).
      - Leaves are capped at about 45 ps on the clock stage's SS estimate,
        with leaf wire taken at the resistance of M3. The TT slew at the
        clock pins is checked after global routing.
-     - Sign-off clocks check of dev-1: worst clock-pin slew 45.9 ps at
+     - Sign-off clocks check of dev-2: worst clock-pin slew 45.8 ps at
        TT against 60 ps, with 672 leaves of up to 24 flip-flops.
    * - C2
      - The position of a gate cannot replace balancing cells. A gate leads
@@ -328,9 +328,12 @@ not yet finished, so release 1.3 is not made (runs/clock_power.rst).
      - high
      - Small delay cells in front of the gates hold every gated group
        within 5 ps of the free tree at SS and FF.
-     - Open. After routing 61 of 91 groups of dev-1 lie more than 5 ps
-       from the free tree (worst +22.4 ps at SS, +13.8 ps at FF), listed
-       as gated_group_window. Setup +9.9 ps and hold +11.3 ps at FF.
+     - Open at FF. After routing 61 of 91 groups of dev-1 lay more than
+       5 ps from the free tree (worst +22.4 ps at SS). With the ECO
+       stage's trims of threshold voltage on the routed tree, every group
+       of dev-2 is within 5 ps at SS and 15 lie 5.2 to 7.1 ps off at FF,
+       listed as gated_group_window. Setup +7.0 ps and hold +10.1 ps at
+       FF.
    * - C3
      - The port register window of 30 ps either side of the mean is wider
        than the input budgets. ``m_axi_rresp[1]`` reaches
@@ -343,10 +346,10 @@ not yet finished, so release 1.3 is not made (runs/clock_power.rst).
      - The limits at SS are one-sided. AXI capture registers are clocked
        no earlier than the mean, and descriptor and pixel capture
        registers no earlier than 20 ps before it.
-     - Clock report of dev-1: every input capture register within its
-       limit (AXI +7.3 ps, descriptor and pixel -6.5 ps at worst), and
-       12 AXI registers at up to +31.2 ps on the late side, listed as
-       clock_report. Port slack passed in sign-off.
+     - Clock report of dev-2: every input capture register within its
+       limit (AXI +4.4 ps, descriptor and pixel -9.4 ps at worst), and
+       every port register within 30 ps (worst +27.3 ps at SS). Port
+       slack passed in sign-off.
    * - C4
      - Clocking the enable register of a tag gate no later than its gate
        moves whole groups. The launching register of the worst path sits
@@ -358,8 +361,8 @@ not yet finished, so release 1.3 is not made (runs/clock_power.rst).
      - Each tag enable is budgeted as the subtree delay of its gate plus
        variation within the 132 ps. The tag subtrees are no deeper than in
        release 1.2, and both groups stay at the mean.
-     - dev-1: worst setup +9.9 ps at SS on the gate of tag set 30, hold
-       +11.3 ps at FF; each tag gate drives one BUFx6f leaf.
+     - dev-2: worst setup +7.0 ps at SS on the gate of tag set 30, hold
+       +10.1 ps at FF; each tag gate drives one BUFx6f.
    * - C5
      - The power target closed only at the slew cap. The network draws
        9.39 mW, of which 1.85 mW charges sink pins and 0.81 mW leaf wire
@@ -373,7 +376,7 @@ not yet finished, so release 1.3 is not made (runs/clock_power.rst).
      - A power budget for each part of the network, with a reserve, is
        given in the specification, section 6.4 (Clock network power), and
        the target is 22.0 mW.
-     - dev-1: logic 21.85 mW, network 5.60 mW, against the budget in
+     - dev-2: logic 21.83 mW, network 5.58 mW, against the budget in
        runs/clock_power.rst, section 4.
 
 6. Findings of the functional ECO review

@@ -196,8 +196,10 @@ top         its supply pins                  the block's M7 pins    1.0 %
 ---------------------
 
 top-12 draws 97.7 mW in all, in which the block counts with the 97.13 mW of
-head-3's sign-off report. With the rebuilt clock network the block draws
-93.29 mW in run dev-1, of which its logic takes 21.85 mW. The sign-off drop check fails, because its solver puts
+head-3's sign-off report. With the rebuilt clock network of release 1.3
+the block draws 93.27 mW in run dev-2, of which its logic takes 21.83 mW,
+and the top on dev-2's views draws 93.82 mW (top-16). The sign-off drop
+check fails, because its solver puts
 the block's whole current on one node of each M7 strap at the block's
 centre, and most of what it reads is in the block's own M7. The project's
 mesh drop (``make top-mesh-drop``) spreads the block's current evenly over
@@ -240,18 +242,18 @@ register arrival at the session's corner, read from the figures
 ``clock_arrival_CLOCK_MODE_CORNER_ns`` of the block's own sign-off report.
 A session that reads these SDCs must hold one corner. The arrivals that
 top-12 used, from head-3's report of release 1.2, and those of the rebuilt
-clock network in run dev-1, which views/ouzel_stch_clock.json now holds,
-are listed below. Shift mode has the same figures. On dev-1's views the
-top's sign-off (top-15) reads +33.7 ps of setup at SS and +29.8 ps of
-hold at FF.
+clock network of release 1.3 in run dev-2, which
+views/ouzel_stch_clock.json holds, are listed below. Shift mode has the
+same figures. On dev-2's views the top's sign-off (top-16) reads +30.9 ps
+of setup at SS and +29.8 ps of hold at FF.
 
 ======  ===================  =====================
 Corner  clk (ps)             apb_clk (ps)
-        release 1.2 / dev-1  release 1.2 / dev-1
+        release 1.2 / 1.3    release 1.2 / 1.3
 ======  ===================  =====================
-SS      356.0 / 366.0        126.9 / 150.5
-TT      260.2 / 258.3        92.7 / 105.3
-FF      207.9 / 198.5        73.7 / 80.3
+SS      356.0 / 369.1        126.9 / 150.2
+TT      260.2 / 260.2        92.7 / 105.0
+FF      207.9 / 199.7        73.7 / 80.0
 ======  ===================  =====================
 
 5.3 Port budgets and margins

@@ -931,3 +931,29 @@ global route itself. DRC is the sign-off count on the GDS.
      - -
      - passed in 980 s
      - clock_power.rst
+   * - dev-2
+     - 37aec46 (flow up to 5_2_route.odb as dev-1)
+     - make views from dev-1's clone at 12 threads, ECO stage with clock
+       trims on the routed tree; sign-off timing, power and lvs (signoff
+       1.6d) and the own checks on its build
+     - +7.0
+     - 0
+     - +13.4 / +10.1
+     - 0
+     - not run
+     - 9,187.0 um2; logic 21.83 mW, block 93.27 mW; every port register
+       within 30 ps (worst +27.3 ps); 15 of 91 groups outside 5 ps at FF
+       (worst +7.1 ps), none at SS; every own check passed; views and
+       block figures committed in 8239f7c
+     - clock_power.rst
+   * - top-16
+     - 8239f7c
+     - ouzel_top flow and sign-off power and slack on dev-2's views,
+       recorded in 334568a
+     - +30.9
+     - 0
+     - +29.8
+     - 0
+     - not run
+     - 93.82 mW on the workload
+     - clock_power.rst

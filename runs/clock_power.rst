@@ -12,8 +12,9 @@ clock network draws 9.39 mW. Its tree holds 1,258 buffers, mostly BUFx12
 and BUFx16f, with 9.6 flip-flops on each of its 933 leaves
 (clock_inventory_full16.txt). This record covers the rebuild of the
 network against the budget of the specification (section 6.4), the trials
-that decided it, and the clean-clone run full-17 that release 1.3 rests
-on. The excerpts named below are in runs/clock_power/.
+that decided it, the trims of the routed tree in the ECO stage (dev-2),
+and the clean-clone run full-18 that release 1.3 rests on. The excerpts
+named below are in runs/clock_power/.
 
 1. Trials of the tree builder
 =============================
@@ -96,30 +97,39 @@ leaves and depth are counted in each final database
 (flow/scripts/clock_inventory.tcl and clock_depth.tcl), latency and slack
 are sign-off's.
 
-=====================================  ======================  ======================
-Figure                                 full-16 (release 1.2)   dev-1
-=====================================  ======================  ======================
-clock buffers                          1,258: 809 BUFx12,      1,001: 931 BUFx6f,
-                                       411 BUFx16f, 29 BUFx2,  33 BUFx2, 28 BUFx4f,
-                                       9 other                 9 BUFx12 (SRAMs)
-leaves, flip-flops a leaf              933, 9.6                672, 13.3 (185 of 24)
-median leaf half-perimeter             10.2 um                 17.0 um
-clk levels above the flip-flops        8 to 11                 9 to 15
-mean clk arrival SS / TT / FF          356.0 / 260.2 / 207.9   366.0 / 258.3 / 198.5
-clock skew (sign-off)                  57.0 ps                 56.0 ps
-worst clock-pin slew at TT             45.0 ps                 45.9 ps
-SLVT clock gates                       64                      66
-hold cells (HB)                        4,613                   4,301
-setup SS / TT / FF                     +0.3 / +141.7 / +200.1  +9.9 / +124.7 / +180.2
-hold SS / TT / FF                      +24.8 / +18.4 / +11.3   +19.6 / +15.6 / +11.3
-shift setup SS                         +334.1                  +405.6
-=====================================  ======================  ======================
+=====================================  ======================  ======================  ======================
+Figure                                 full-16 (release 1.2)   dev-1                   dev-2
+=====================================  ======================  ======================  ======================
+clock buffers                          1,258: 809 BUFx12,      1,001: 931 BUFx6f,      1,001: 931 BUFx6f
+                                       411 BUFx16f, 29 BUFx2,  33 BUFx2, 28 BUFx4f,    (465 L, 250 R, 216 SL),
+                                       9 other                 9 BUFx12 (SRAMs)        33 BUFx2, 28 BUFx4f,
+                                                                                       9 BUFx12 (SRAMs)
+leaves, flip-flops a leaf              933, 9.6                672, 13.3 (185 of 24)   672, 13.3 (185 of 24)
+median leaf half-perimeter             10.2 um                 17.0 um                 17.0 um
+clk levels above the flip-flops        8 to 11                 9 to 15                 9 to 15
+mean clk arrival SS / TT / FF          356.0 / 260.2 / 207.9   366.0 / 258.3 / 198.5   369.1 / 260.2 / 199.7
+clock skew (sign-off)                  57.0 ps                 56.0 ps                 47.7 ps
+worst clock-pin slew at TT             45.0 ps                 45.9 ps                 45.8 ps
+port skew clk SS / TT / FF             21.8 ps at SS           31.2 / - / 18.2 ps      27.3 / 18.4 / 15.6 ps
+gated groups outside 5 ps              -                       61 of 91, worst +22.4   15 of 91, all at FF,
+                                                               ps at SS                worst +7.1 ps
+SLVT clock gates                       64                      66                      66
+hold cells (HB)                        4,613                   4,301                   4,363
+setup SS / TT / FF                     +0.3 / +141.7 / +200.1  +9.9 / +124.7 / +180.2  +7.0 / +122.0 / +177.6
+hold SS / TT / FF                      +24.8 / +18.4 / +11.3   +19.6 / +15.6 / +11.3   +13.4 / +14.4 / +10.1
+shift setup SS                         +334.1                  +405.6                  +406.0
+=====================================  ======================  ======================  ======================
 
-Every register was clocked within 30 ps of the mean at each corner, and
-every input capture register met its one-sided limit at SS (the clock
-report, clock_report_dev1.txt). Before the limits, full-16's layout had
-105 AXI capture registers earlier than the mean, up to 9.2 ps
-(clock_report_full16_fails.txt), which the clock report now fails.
+In dev-1 every input capture register met its one-sided limit at SS, but
+12 AXI capture registers sat up to 1.2 ps past the 30 ps window
+(clock_report_dev1.txt). In dev-2 every port register lies within
++27.3 ps of the mean and every capture register within its limit
+(clock_report_dev2.txt, clock_inventory_dev2.txt). Before the limits,
+full-16's layout had 105 AXI capture registers earlier than the mean, up
+to 9.2 ps (clock_report_full16_fails.txt), which the clock report now
+fails. dev-2's tree is dev-1's with 472 and then 51 clock cells at
+another threshold voltage (section 9), so its buffer count, leaves and
+depth are unchanged.
 
 4. Power
 ========
@@ -129,26 +139,28 @@ the budget (power/instances.tsv of each run). Leaf buffers are those that
 drive flip-flop clock pins, and their switching power charges the clock
 pins and the leaf wire.
 
-======================================  ===========  ==========  ==========
-Part (mW)                               full-16      Budget      dev-1
-======================================  ===========  ==========  ==========
-leaf buffers, internal                  4.05         1.2         1.29
-clock pins and leaf wire                2.43         2.66        2.48
-upper tree and balancing cells          2.81         1.0         1.74
-clock gates                             0.09         -           0.09
-flip-flops                              9.92         +0.33       9.94
-hold cells                              0.45         0.45        0.39
-other logic                             5.94         -           5.92
-logic (power_mw less macro_power_mw)    25.69        22.0        21.85
-power_mw                                97.13        -           93.29
-======================================  ===========  ==========  ==========
+======================================  ===========  ==========  ==========  ==========
+Part (mW)                               full-16      Budget      dev-1       dev-2
+======================================  ===========  ==========  ==========  ==========
+leaf buffers, internal                  4.05         1.2         1.29        1.27
+clock pins and leaf wire                2.43         2.66        2.48        2.48
+upper tree and balancing cells          2.81         1.0         1.74        1.74
+clock gates                             0.09         -           0.09        0.09
+flip-flops                              9.92         +0.33       9.94        9.94
+hold cells                              0.45         0.45        0.39        0.39
+other logic                             5.94         -           5.92        5.92
+logic (power_mw less macro_power_mw)    25.69        22.0        21.85       21.83
+power_mw                                97.13        -           93.29       93.27
+======================================  ===========  ==========  ==========  ==========
 
 The network draws 5.60 mW against 9.39 mW. The upper tree is over its
 budget by 0.7 mW: the builder draws a tree of its own under each of the
 91 gates, and the lift and balance add 69 delay cells that run at the full
 clock rate. The flip-flops took 0.02 mW of the 0.33 mW that their slower
 edges were given, which covers it, and the logic lands 0.15 mW under the
-target.
+target. In dev-2 the trims took 250 leaf and gate-subtree buffers to RVT
+and 216 to SLVT, which saved 0.02 mW in the leaf buffers, so the logic
+lands 0.17 mW under the target (clock network 5.58 mW).
 
 5. Worst paths
 ==============
@@ -171,6 +183,22 @@ the lead is the gate, that buffer and the variation on the common part
 of the tree. The worst hold path at FF (+11.3 ps) runs from
 ``u_sine.sine_i3_last_reg`` to ``u_rotate.rotate_r1_first_reg``
 (worst_hold_dev1.txt).
+
+In dev-2 the same gate's enable is again the worst setup path, now from
+``u_hold.hold_select[2]_reg`` with +7.0 ps (worst_setup_dev2.txt). The
+trims did not touch that gate, which is still clocked at 271.9 ps with
+the early derate, and the launching register sits on a free leaf at
+389.2 ps::
+
+    Startpoint: u_hold.hold_select[2]_reg
+    Endpoint: u_cache1.g_tag[30].u_gate_tag.u_icg
+                        0.0373    0.0005    0.3892 ^ u_hold.hold_select[2]_reg/CLK (SDFHx1_ASAP7_75t_L)
+                                            1.0900   data arrival time
+                        0.0092    0.0001    1.1609 ^ u_cache1.g_tag[30].u_gate_tag.u_icg/CLK (ICGx1_ASAP7_75t_SL)
+                                            0.0070   slack (MET)
+
+The worst hold path at FF is the same scan path as in dev-1, with
++10.1 ps (worst_hold_dev2.txt).
 
 6. The netlist changed with setup.tcl
 =====================================
@@ -254,25 +282,97 @@ before the session's end, so it was stopped during its detailed route,
 which freed the cores for a CI run and for the integration level on
 dev-1's views. Release 1.3 therefore has no clean-clone run.
 
-9. What failed or went unchecked
-================================
+9. Clock trims on the routed tree (dev-2)
+=========================================
 
-* The port window: 12 AXI capture registers at +30.1 to +31.2 ps after
-  the mean at SS. The clock stage delays them for the one-sided limit and
-  holds them within 30 ps on placement estimates, and the routed leaf
-  wire adds about 1 ps. The next clock stage should keep a margin on the
-  late side as it does on the early one (listed as clock_report).
-* The gated groups: within about 10 ps at the clock stage, 61 of 91
-  outside 5 ps after routing (listed as gated_group_window). The balance
-  is made on placement estimates with M5's resistance for the clock wire,
-  and the tag groups of lens 1, whose leaves run along the pin channel,
-  come out 13 to 22 ps late at SS. A balance on global-route parasitics,
-  before the detailed route, is the next step.
+dev-1 missed two of the tree's rules only after routing, while the clock
+stage had held both on placement estimates. The cause is the leaf wire:
+the tag groups of lens 1 run along the pin channel, where their routed
+wire is longer and lower than the estimate, and most other groups came
+out early against the free tree. A balance on global-route parasitics
+would still miss the detailed route's wire, so the ECO stage now trims
+the tree again on the extracted parasitics of the routed database
+(commits 7ae9907 and 37aec46, specification section 5.5). It swaps the
+threshold voltage of clock cells in place. The kit's R, L and SL masters
+of a cell draw the same pins and obstructions, so no clock wire is
+rerouted. A group steps its deepest buffers first, then each level above,
+then its gate when late, then the delay cells in front of the gate, and
+last a shared cell above several gates whose sinks are all gates. A step
+that leaves its group no closer is undone. A port register later than
+28 ps at either corner takes a faster driver. The tree cells keep their
+dont_touch, which each swap lifts and sets again, and the trimmed cells
+stay locked while the new hold cells are legalized. A round also runs
+when only a clock rule is missed.
+
+On dev-1's final layout the first version of the trims left 26 groups
+outside 5 ps, with the tag groups of lens 1 up to +18.7 ps late, since
+their own cells were already SLVT. The steps of shared cells above them
+took the worst to -9.3 ps at SS and +7.2 ps at FF. Run dev-2 is
+``make views`` from the same clone as dev-1 with the ECO stage of
+37aec46, at 12 threads, so that everything up to 5_2_route.odb is dev-1's.
+Its ECO log::
+
+    slack eco_before_round1 ss  setup WNS     -7.8 TNS      -15.6  hold WNS     17.9 TNS        0.0 ps
+    eco.tcl: 59 gated groups more than 5 ps from the free tree, 8 port registers outside their limits
+    eco.tcl: 472 clock cells trimmed
+    eco.tcl: 21 gated groups more than 5 ps from the free tree, 0 port registers outside their limits
+    slack eco_after_round1 ss  setup WNS      6.1 TNS        0.0  hold WNS     13.2 TNS        0.0 ps
+    slack eco_after_round1 ff  setup WNS    180.3 TNS        0.0  hold WNS     10.2 TNS        0.0 ps
+    eco.tcl: 51 clock cells trimmed
+    eco.tcl: 14 gated groups more than 5 ps from the free tree, 0 port registers outside their limits
+    slack eco_after_round2 ss  setup WNS      7.0 TNS        0.0  hold WNS     13.4 TNS        0.0 ps
+    slack eco_after_round2 ff  setup WNS    179.4 TNS        0.0  hold WNS     10.1 TNS        0.0 ps
+    eco.tcl: 15 gated groups more than 5 ps from the free tree, 0 port registers outside their limits
+
+The table below compares the two layouts by the clock report.
+
+===================================  ====================  ====================
+Clock report figure                  dev-1                 dev-2
+===================================  ====================  ====================
+port skew clk at SS / FF             +31.2 / +18.2 ps      +27.3 / +15.6 ps
+port registers outside 30 ps         12                    0
+earliest AXI capture register, SS    +7.3 ps               +4.4 ps
+groups outside 5 ps at SS            60                    0
+groups outside 5 ps at FF            51                    15
+worst group at SS / FF               +22.4 / +13.8 ps      +4.8 / +7.1 ps
+===================================  ====================  ====================
+
+Every group now lies within 5 ps of the free tree at SS. At FF, 11 tag
+groups of lens 1 are 5.3 to 7.1 ps late and u_bilinear.u_gate_b2,
+u_out.u_gate_o and u_seam.u_gate_w1 5.7 to 6.4 ps early (the b1 group
++5.2 ps). Their routed wire sets an offset that is nearly the same at SS
+and FF, while a threshold step moves a cell about twice as far at SS as
+at FF, so any further step takes the SS figure out of the window before
+the FF figure is in it. These groups stay listed (gated_group_window).
+The block's sign-off on dev-2 passed slack, clocks, electrical,
+parasitics, corners, sdc, constrained, exceptions, power and lvs (signoff
+1.6d), and every own check passed, the clock report among them. Its
+views are committed in 8239f7c, with runs/signoff.csv recorded from it
+(``--record --only placement,power`` and ``--only slack`` for the block,
+and ``--only power,slack`` for ouzel_top built on dev-2's views, whose
+block report came from timing, power and lvs on dev-2's build, because
+the top takes the block's power only from a report that read the same
+GDS).
+
+11. What failed or went unchecked
+=================================
+
+* The gated groups: 15 of 91 lie 5.2 to 7.1 ps from the free tree at FF
+  in dev-2, all within 5 ps at SS (listed as gated_group_window, section
+  9). The clock stage still balances on placement estimates, and the
+  trims of the ECO stage cannot separate the SS and FF offsets of a
+  wire-bound group. A delay cell whose delay is mostly wire, or a leaf
+  buffer placed nearer its registers, would be needed for those groups.
+* The port window of dev-1 (12 AXI capture registers up to +31.2 ps) is
+  closed by the trims: dev-2's worst is +27.3 ps.
+* The tag gate enables remain the thinnest setup margin (+7.0 ps in
+  dev-2, +9.9 ps in dev-1, +0.3 ps in release 1.2).
 * The power script's estimates are from full-16's activity, whose names
-  no longer match dev-1's netlist, so from dev-1 on only sign-off's power
-  is quoted.
-* ``--release`` and the extra drc draws were not run on dev-1's build,
-  and full-17 did not finish.
-* CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of
-  275f7f2 in 980 s (ci-10).
-* runs/signoff.csv still holds release 1.2's figures.
+  no longer match the rebuilt netlist, so from dev-1 on only sign-off's
+  power is quoted, split by part with the groups of
+  flow/scripts/power_estimate.tcl applied to power/instances.tsv.
+* The top's power figure in runs/signoff.csv comes from a partial block
+  report (timing, power and lvs on dev-2's build), because the top takes
+  the block's power only from a report that read the same GDS.
+* full-17 did not finish, and no run of dev-1's or dev-2's builds used
+  ``--release``.
