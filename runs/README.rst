@@ -957,3 +957,14 @@ global route itself. DRC is the sign-off count on the GDS.
      - not run
      - 93.82 mW on the workload
      - clock_power.rst
+   * - ci-11
+     - d4f3244
+     - .ci/run on a clean clone with an empty HOME, on 3 cores beside
+       full-18
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 1,513 s
+     - clock_power.rst
