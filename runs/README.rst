@@ -944,7 +944,9 @@ global route itself. DRC is the sign-off count on the GDS.
      - 9,187.0 um2; logic 21.83 mW, block 93.27 mW; every port register
        within 30 ps (worst +27.3 ps); 15 of 91 groups outside 5 ps at FF
        (worst +7.1 ps), none at SS; every own check passed; views and
-       block figures committed in 8239f7c
+       block figures committed in 8239f7c; make signoff of cef9082 on
+       its build beside the lock: SIGNOFF PASS of ouzel_stch (30 checks,
+       lock, rebuilt and record among them)
      - clock_power.rst
    * - top-16
      - 8239f7c
@@ -967,4 +969,28 @@ global route itself. DRC is the sign-off count on the GDS.
      - -
      - -
      - passed in 1,513 s
+     - clock_power.rst
+   * - top-17
+     - cef9082
+     - ouzel_top sign-off on dev-2's views within make signoff on dev-2's
+       build (3 cores)
+     - +30.9
+     - 0
+     - +29.8
+     - 0
+     - 0
+     - SIGNOFF OPEN: 28 passed, levels and record among them, ir open
+       under its tool row (4.16 % / 5.34 %)
+     - clock_power.rst
+   * - full-18
+     - 334568a
+     - make signoff from a clean clone beside the lock, 12 threads;
+       stopped in its ECO stage at the session's end
+     - +10.5 expected in ECO round 1
+     - 0
+     - +13.1 / +12.0 expected
+     - 0
+     - not run
+     - netlist and databases to 5_2_route.odb byte-identical to dev-1's;
+       ECO round 1 repeats dev-2's figures
      - clock_power.rst

@@ -13,7 +13,7 @@ and BUFx16f, with 9.6 flip-flops on each of its 933 leaves
 (clock_inventory_full16.txt). This record covers the rebuild of the
 network against the budget of the specification (section 6.4), the trials
 that decided it, the trims of the routed tree in the ECO stage (dev-2),
-and the clean-clone run full-18 that release 1.3 rests on. The excerpts
+and the clean-clone run full-18 of the release candidate. The excerpts
 named below are in runs/clock_power/.
 
 1. Trials of the tree builder
@@ -353,6 +353,46 @@ and ``--only power,slack`` for ouzel_top built on dev-2's views, whose
 block report came from timing, power and lvs on dev-2's build, because
 the top takes the block's power only from a report that read the same
 GDS).
+
+10. Sign-off of dev-2 and run full-18
+=====================================
+
+``make signoff`` on dev-2's build, from a clone of cef9082 beside the
+locked limits (sign-off at 3 cores), rebuilt the views, which equal the
+committed ones, and gave SIGNOFF PASS for ouzel_stch with 30 checks, lock,
+rebuilt and record among them (signoff_dev2.txt)::
+
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  rebuilt      4 of 4 items passed, 3 s
+    PASS  slack        42 of 42 items passed, 1474 s
+    PASS  clocks       16 of 16 items passed, 3208 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ouzel_stch: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed, the clock report and the 8 scan chains among
+them. The integration level on dev-2's views gave SIGNOFF OPEN with
+28 checks passed, levels and record among them, and ir open under its
+tool row, which was tried again with the same result (4.16 % on VDD and
+5.34 % on VSS)::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN ouzel_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, goals, faults
+
+Run full-18 is ``make signoff`` from a clean clone of 334568a at 12
+threads, in a folder beside the locked limits, started once the views and
+the recorded figures were committed. Its netlist and its databases up to
+5_2_route.odb are byte-identical to dev-1's, the global route included
+this time, and its first ECO round repeated dev-2's figures::
+
+    eco.tcl: 21 gated groups more than 5 ps from the free tree, 0 port registers outside their limits
+    eco.tcl: 716 cells new, resized, moved or removed, 549 nets to route again (79 of them cut at a pin)
+    slack eco_expected_round1 ss  setup WNS     10.5 TNS        0.0  hold WNS     13.1 TNS        0.0 ps
+
+It ran slower than dev-1 (route 4,234 s against 3,064 s, beside CI and
+dev-2's sign-off) and was stopped in its ECO stage, because it could not
+finish before the session's end. Release 1.3 therefore rests on the next
+clean-clone run of 334568a.
 
 11. What failed or went unchecked
 =================================
