@@ -946,7 +946,8 @@ global route itself. DRC is the sign-off count on the GDS.
        (worst +7.1 ps), none at SS; every own check passed; views and
        block figures committed in 8239f7c; make signoff of cef9082 on
        its build beside the lock: SIGNOFF PASS of ouzel_stch (30 checks,
-       lock, rebuilt and record among them)
+       lock, rebuilt and record among them), own checks and flat timing
+       (28 of 28) passed
      - clock_power.rst
    * - top-16
      - 8239f7c
@@ -991,6 +992,6 @@ global route itself. DRC is the sign-off count on the GDS.
      - +13.1 / +12.0 expected
      - 0
      - not run
-     - netlist and databases to 5_2_route.odb byte-identical to dev-1's;
-       ECO round 1 repeats dev-2's figures
+     - netlist and databases to 5_2_route.odb byte-identical to dev-1's,
+       and 5_3_eco_round1.odb to dev-2's
      - clock_power.rst

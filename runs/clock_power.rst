@@ -379,19 +379,26 @@ tool row, which was tried again with the same result (4.16 % on VDD and
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF OPEN ouzel_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, goals, faults
 
+The mesh drop read 0.260 % on VDD and 0.267 % on VSS, flat timing of both
+levels found all 28 comparisons within their bounds, and the make target
+exited 0 after 5,971 s.
+
 Run full-18 is ``make signoff`` from a clean clone of 334568a at 12
 threads, in a folder beside the locked limits, started once the views and
 the recorded figures were committed. Its netlist and its databases up to
 5_2_route.odb are byte-identical to dev-1's, the global route included
-this time, and its first ECO round repeated dev-2's figures::
+this time, and its first ECO round gave dev-2's 5_3_eco_round1.odb byte
+for byte::
 
     eco.tcl: 21 gated groups more than 5 ps from the free tree, 0 port registers outside their limits
     eco.tcl: 716 cells new, resized, moved or removed, 549 nets to route again (79 of them cut at a pin)
     slack eco_expected_round1 ss  setup WNS     10.5 TNS        0.0  hold WNS     13.1 TNS        0.0 ps
+    slack eco_after_round1 ss  setup WNS      6.1 TNS        0.0  hold WNS     13.2 TNS        0.0 ps
+    eco.tcl: round 1 leaves a violation, round 2 follows on 5_3_eco_round1.odb
 
 It ran slower than dev-1 (route 4,234 s against 3,064 s, beside CI and
-dev-2's sign-off) and was stopped in its ECO stage, because it could not
-finish before the session's end. Release 1.3 therefore rests on the next
+dev-2's sign-off) and was stopped in the second ECO round, because it could not finish
+before the session's end. Release 1.3 therefore rests on the next
 clean-clone run of 334568a.
 
 11. What failed or went unchecked
