@@ -578,11 +578,10 @@ module ouzel_cache #(
 
   // The candidates are checked every cycle until replaced. A candidate in a
   // set of the pass in T waits, and no candidate is allocated while the pass
-  // in D allocates, so no set is allocated twice in a cycle. The check looks
-  // at tag bits tx[3:2] and ty[4:3] only; a false match only drops a
-  // prefetch.
-  logic [2:0]      pf_row;
-  logic [3:0][5:0] pf_row_word;
+  // in D allocates, so no set is allocated twice in a cycle. A candidate is
+  // present when its set is Pending, or Valid with the candidate's whole tag.
+  logic [2:0]       pf_row;
+  logic [3:0][14:0] pf_row_word;
   logic [1:0]      pf_alloc;
   logic            demand_cycle;
 
@@ -598,8 +597,7 @@ module ouzel_cache #(
       row      = cache_d_pf_row_a[c];
       flag_set = {row[0], 2'(c)};
       tag_set  = {row[1], 2'(c)};
-      pf_row_word[c] = {entry_valid[flag_set], entry_pending[flag_set],
-                        entry_tag[tag_set][7:6], entry_tag[tag_set][1:0]};
+      pf_row_word[c] = {entry_valid[flag_set], entry_pending[flag_set], entry_tag[tag_set]};
     end
   end
 
@@ -609,13 +607,13 @@ module ouzel_cache #(
     for (int c = 0; c < 2; c++) begin
       logic [8:0] pf_tx;
       logic [1:0] col;
-      logic [5:0] word;
+      logic [14:0] word;
       logic       present;
       logic       conflict;
       pf_tx    = cache_d_pf_tx[c];
       col      = pf_tx[1:0];
       word     = pf_row_word[col];
-      present  = word[4] | (word[5] & (word[3:0] == {pf_tx[3:2], cache_d_pf_ty[4:3]}));
+      present  = word[13] | (word[14] & (word[12:0] == {pf_tx[8:2], cache_d_pf_ty[8:3]}));
       conflict = t_here & ((pf_row == lane_row[0]) | (pf_row == lane_row[1]))
                         & ((col == lane_col[0]) | (col == lane_col[1]));
       pf_alloc[c] = cache_d_pf_valid[c] & ~present & ~conflict & ~demand_cycle;
