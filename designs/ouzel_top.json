@@ -84,7 +84,7 @@
     "plusargs": [
       "+test=workload,reads +case=workload",
       "+test=latency,holds +case=latency",
-      "+test=passthru +case=small +seed=3",
+      "+test=passthru,prefetch +case=small +seed=3",
       "+test=backpressure +case=backpressure +seed=5",
       "+test=conflict,poles +case=conflict +seed=7",
       "+test=seam +case=seamonly",

@@ -332,11 +332,10 @@ def split_seam():
 
 
 def registers_with(strips, rows, origin, step, tiles=(workload.TILES, workload.TILES),
-                   base=workload.BASE, coef=None):
+                   base=workload.BASE, coef=None, centre=workload.CENTRE):
     coef = coef or workload.fit_coefficients()[0]
     return stitch.register_writes(strips, rows, origin, step, tiles[0], tiles[1], base,
-                                  (workload.CENTRE, workload.CENTRE),
-                                  (workload.CENTRE, workload.CENTRE), (coef, coef))
+                                  (centre, centre), (centre, centre), (coef, coef))
 
 
 # refill, refill_next
@@ -898,6 +897,60 @@ def check_tags(case):
             "tags gives %d misses and reads %s" % (misses, counts))
 
 
+# prefetch
+PREFETCH_ROWS = 24
+PREFETCH_TILES = (40, 8)
+PREFETCH_COEF = [0x40000, 0, 0, 0]
+PREFETCH_COLUMN = 18
+
+
+def plain_direction(sx, sy):
+    """Direction (16384, sx, -sy) / 32768, which lands on (sx, sy) in 1/32
+    pixels when the centre is 0 and P(u) is 1024."""
+    return (0.5, sx / 32768, -sy / 32768)
+
+
+def case_prefetch():
+    """Strip 0 stays in tile (18, 1) for twelve rows and in (18, 2) for
+    twelve, so it leaves (18, 1) to (18, 3) in sets 6, 10 and 14. Strip 1
+    then moves down tile column 2 by one source row a row, through the
+    tiles below them in the same sets."""
+    writes = registers_with(2, PREFETCH_ROWS, 0, 0, tiles=PREFETCH_TILES,
+                            coef=PREFETCH_COEF, centre=0)
+    sx = 32 * (8 * PREFETCH_COLUMN + 4)
+    words = [constant_descriptor(plain_direction(sx, 384 if r < 12 else 640), r)
+             for r in range(PREFETCH_ROWS)]
+    words += [constant_descriptor(plain_direction(640, 16 + 32 * r), r)
+              for r in range(PREFETCH_ROWS)]
+    return writes, [stitch.seam_word(0, 0xFFFF)] * 256, words
+
+
+def prefetch_windows(strip, row):
+    if strip == 0:
+        return {(PREFETCH_COLUMN, 1 if row < 12 else 2)}
+    return {(2, row >> 3), (2, row + 1 >> 3)}
+
+
+def check_prefetch(case):
+    for strip, row, j, lens, tiles in pixel_windows(case):
+        want = prefetch_windows(strip, row)
+        require(lens == 0 and tiles == want,
+                "prefetch strip %d row %d column %d: lens %d tiles %s, expected %s"
+                % (strip, row, j, lens, sorted(tiles), sorted(want)))
+
+    # Tiles of strip 0 in the sets of the column 2 tiles, with equal tx[3:2] and ty[4:3]
+    for ty in (1, 2, 3):
+        left, right = (PREFETCH_COLUMN, ty), (2, ty)
+        require(set_of(left) == set_of(right) and left[0] >> 2 & 3 == right[0] >> 2 & 3,
+                "prefetch: tiles %s and %s differ in set or in tx[3:2]" % (left, right))
+    counts = {}
+    misses, prefetches, reads = settled_reads(case, counts)
+    require(misses == 2 and prefetches == 9 and all(n == 1 for n in counts.values()),
+            "prefetch gives %d misses, %d prefetches and reads %s" % (misses, prefetches, counts))
+    require(all((0, 2, ty) in counts for ty in (1, 2, 3)),
+            "prefetch does not read tiles (2, 1) to (2, 3)")
+
+
 CASES = {
     "small": (case_small, check_small),
     "workload": (workload.sample_case, check_workload),
@@ -917,10 +970,11 @@ CASES = {
     "lenses": (case_lenses, check_lenses),
     "farside": (case_farside, check_farside),
     "tags": (case_tags, check_tags),
+    "prefetch": (case_prefetch, check_prefetch),
 }
 
 # Cases whose tile reads follow from the cache rules without timing
-SETTLED = {"drift", "tags"}
+SETTLED = {"drift", "tags", "prefetch"}
 
 # Image set of a case, written as the last word of sizes.hex
 IMAGE_SETS = {"refill_next": 1}
@@ -976,10 +1030,6 @@ def allowed_tiles(case):
     return needed, allowed | needed
 
 
-def partial_tag(tile):
-    return tile[0] >> 2 & 3, tile[1] >> 3 & 3
-
-
 def settled_reads(case, counts=None):
     """Misses, prefetches and reads by the cache rules, with every fill
     complete before the next lookup of its set. This holds only for a case
@@ -1012,8 +1062,7 @@ def settled_reads(case, counts=None):
                     # (on the same tiles here) would make it wait on timing.
                     require(set_of(tile) not in {set_of(lane) for lane in lanes},
                             "settled case has a candidate on a lane set")
-                    entry = sets.get(set_of(tile))
-                    if not inside(cfg, tile) or entry and partial_tag(entry[0]) == partial_tag(tile):
+                    if not inside(cfg, tile) or sets.get(set_of(tile), [None])[0] == tile:
                         continue
                     sets[set_of(tile)] = [tile, True]
                     prefetches += 1

@@ -536,8 +536,8 @@ module ouzel_cache #(
   logic [3:0][1:0][2:0] cache_d_pf_row_a;
   logic [2:0]           cache_d_pf_row_b;
 
-  // Candidates skipped while the pass in D allocates are kept for the held
-  // cycles that follow, unless that pass brings its own.
+  // A pass that misses in D and brings no candidates leaves the register as
+  // it is, so a candidate skipped for that miss is checked again.
   logic pf_load;
 
   assign pf_load = |cand_valid | ~(cache_t_valid & cache_t_miss);
@@ -576,10 +576,10 @@ module ouzel_cache #(
     end
   end
 
-  // The candidates are checked every cycle until replaced. A candidate in a
-  // set of the pass in T waits, and no candidate is allocated while the pass
-  // in D allocates, so no set is allocated twice in a cycle. A candidate is
-  // present when its set is Pending, or Valid with the candidate's whole tag.
+  // The register is checked every cycle. A candidate in a lane set of the
+  // pass in T waits, and none is allocated while the pass of this lens in D
+  // misses, so no set is allocated twice in a cycle. A candidate is present
+  // when its set is Pending, or Valid with the candidate's whole tag.
   logic [2:0]       pf_row;
   logic [3:0][14:0] pf_row_word;
   logic [1:0]      pf_alloc;

@@ -7,8 +7,8 @@
 -- firing is one clock cycle; its parameters are the inputs of that cycle.
 -- A tile is two beats and two bank writes. The five-cycle address pipeline
 -- of the fill unit is one register. The drift-side prefetch candidate is
--- left out (the tile below is the only candidate). A prefetch check may
--- also skip for no reason (the RTL compares only part of the tag).
+-- left out (the tile below is the only candidate). The prefetch check
+-- compares the whole tag of the candidate's set.
 
 const
   NPASSES : 4;
@@ -224,7 +224,7 @@ end;
 -- ---------------------------------------------------------------------------
 
 ruleset offer : 0 .. NKINDS; out_high : boolean; mem_ar : boolean;
-        mem_r : boolean; pf_skip : boolean do
+        mem_r : boolean do
 rule "cycle"
   true
 ==>
@@ -385,7 +385,6 @@ begin
     if s.t_valid then
       skip := skip | s.t_miss;
     endif;
-    skip := skip | pf_skip;
     if !skip then
       cover "prefetch allocation" true;
       if s.state[pset] = Valid then
