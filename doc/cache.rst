@@ -113,10 +113,10 @@ whose set was Pending, and sets the wait bit of every missed lane. It also
 clears the first bit of one lane and records prefetch candidates (4.1).
 
 The effects are applied one cycle after the compare so that the compare
-drives only a few registers. No other lookup takes effect in between,
-because the pass behind a missing pass is always caught (5.3), and a
-prefetch never allocates a set of the pass in T, nor in a cycle in which
-the pass in D allocates (4.2).
+drives only a few registers. No other allocation or wait bit takes effect
+in between, because the pass behind a missing pass is always caught (5.3),
+and a prefetch never allocates a set of the pass of the same lens in T,
+nor while the pass of the same lens in D misses (4.2).
 
 3. Reads and bank writes
 ========================
@@ -134,17 +134,19 @@ bit, reads the pending tag and computes the address::
     LENS_BASE[l] + (ty * TILES_X + tx) * 256
 
 in a pipeline of six cycles (pick, tag read, multiply, index, add, AR). A
-pick waits while eight reads are outstanding.
+pick waits until the read before it has been accepted on AR, and while
+eight reads are outstanding.
 
 3.2 Slot FIFO and beats
 -----------------------
 
 Each read accepted on AR pushes its ``(lens, set)`` onto an eight-entry slot
-FIFO. ``m_axi_rready`` is high whenever the core is out of reset, and every
-beat is taken into a port register. Data returns in order, so the 16 beats
-that leave the port register next belong to the head of the FIFO, which is
-popped with beat 15. Beat ``k`` is then stored in entry ``k & 3`` of a
-four-beat buffer, so the buffer holds two tile rows.
+FIFO. It counts toward the eight outstanding reads until the end of the
+cycle after its last beat. ``m_axi_rready`` is high whenever the core is
+out of reset, and every beat is taken into a port register. Data returns in
+order, so the 16 beats that leave the port register next belong to the head
+of the FIFO, which is popped with beat 15. Beat ``k`` is then stored in
+entry ``k & 3`` of a four-beat buffer, so the buffer holds two tile rows.
 
 3.3 Bank writes
 ---------------
@@ -182,28 +184,42 @@ The tile ``(tx, ty)`` of that lane gives up to two candidates, the tile
 below ``(tx, ty + 1)`` and the tile below on the drift side
 ``(tx + d, ty + 1)``. A candidate outside the image is dropped.
 
+A pass chooses among the first bits as they were read at its lookup in T,
+not as they stand at the end of D. The pass looked up right behind one that
+clears a first bit thus still sees it set, and both can choose the same
+tile.
+
 The drift ``d`` of a lens is +1, -1 or none. It is set from the ``ix`` of
-consecutive kept passes of that lens with ``last`` set (column 15 of a strip
-row), +1 when ``ix`` grew and -1 when it fell, and it is kept when ``ix`` is
-unchanged. A frame start clears it to none.
+consecutive passes of that lens with ``last`` set (column 15 of a strip
+row) whose four lanes hit, +1 when ``ix`` grew and -1 when it fell, and it
+is kept when ``ix`` is unchanged. A new drift applies from the second cycle
+after the pass that sets it has left D. A frame start clears it to none.
 
 4.2 Allocation
 --------------
 
-The candidates are held in a register and checked in every following cycle
-until the next candidates replace them. A candidate is skipped when its set
-is Pending, when its set is Valid with a tag that agrees with the
-candidate's in bits ``tx[3:2]`` and ``ty[4:3]``, when its set is a lane set
-of the pass of the same lens in T, or while the pass in D allocates.
-Otherwise it allocates its set as Pending with a prefetch request. Once
-allocated, later checks of the same candidate skip it.
+The candidates are held in a register, which is checked in every cycle.
+At the end of every cycle in which the stages from T on advance (5.2), the
+register takes the candidates of the pass then in D, or none when there is
+no pass or it brings none. The exception is a pass that misses in D and
+brings no candidates, which leaves the register as it is.
 
-Candidates skipped while the pass in D allocates are kept for the held
-cycles that follow that miss, unless the missing pass brings candidates of
-its own. The partial tag compare can only skip a prefetch that an exact
-compare would have made, which changes the timing and never a pixel.
-Because a demand allocation and a prefetch allocation never share a cycle,
-the tag written into a set is chosen by its row and column alone.
+A candidate is skipped when its set is Pending or Valid with the
+candidate's tag, when its set is a lane set of the pass of the same lens in
+T, or while the pass of the same lens in D misses. Otherwise it allocates
+its set as Pending with a prefetch request, and later checks of the same
+candidate skip it. In a cycle in which T looks up no pass, the pass in T is
+the one that T takes next, the head of the replay buffer or else the pass
+in X2.
+
+A skipped candidate is checked again in every cycle until the register is
+next loaded. So one skipped because its set is Pending or a lane set of the
+pass in T is dropped at the next load, and one skipped for a missing pass
+in D gets one more check, in the first held cycle. When that missing pass
+is in D in the first held cycle of a hold that has already begun, the
+checks go on until the end of the first cycle after the hold. Because a
+demand allocation and a prefetch allocation of one cache never share a
+cycle, the tag written into a set is chosen by its row and column alone.
 
 5. Global hold
 ==============
@@ -333,7 +349,7 @@ sets. Their sizes and results are given below.
 Model                   Passes   Reads   Beats  States  Rules      Run time
 ======================  =======  ======  =====  ======  =========  ========
 ``cache_messages.m``    4        2       2      15,317  39,614     < 1 s
-``cache_pipeline.m``    4        2       2      39,091  3,752,736  37 s
+``cache_pipeline.m``    4        2       2      37,684  1,808,832  16 s
 ======================  =======  ======  =====  ======  =========  ========
 
 ``cache_messages.m`` lets the lookups, prefetch checks, picks, address
@@ -362,10 +378,8 @@ register, and only the tile below is a prefetch candidate. The pipeline
 model has no second lens, so it has no seam pass pairs, and no frame
 start. With two sets a prefetch request is always picked before a lookup
 can meet it, so the promotion of a queued prefetch to demand is covered by
-the messages model only. The partial tag compare of the prefetch check is
-modelled as a free input that may skip any check. Liveness is checked as
-reachability of the end state, so a starvation that some input sequence can
-escape is not found.
+the messages model only. Liveness is checked as reachability of the end
+state, so a starvation that some input sequence can escape is not found.
 
 8.3 Rules the models decided
 ----------------------------
@@ -391,7 +405,12 @@ a prefetch skips the sets of  a candidate allocates the set that the pass
 the pass in T (4.2)           in T saw as not Pending; that pass then
                               allocates it a second time
 a prefetch waits while the    a candidate and the missing pass in D
-pass in D allocates (4.2)     allocate one set on the same edge
+pass in D misses (4.2)        allocate one set on the same edge
+a prefetch skips a Pending    a candidate held through a hold is checked
+set (4.2)                     again after it allocated its set; it sets
+                              the request bit again while the set's read
+                              is in the address register, so the set has
+                              two owners
 the hold covers every fill    a bank write announced without the hold
 write (5.1)                   lands in a cycle in which T reads
 ============================  ============================================

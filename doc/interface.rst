@@ -20,6 +20,8 @@ and it is the reference for the testbench and the reference model.
 
 The ports are listed below by interface. Every interface except APB is
 synchronous to ``clk``. Every port name starts with its interface prefix.
+The clock frequencies in the table are the rated ones, and ``clk`` must
+never run slower than ``apb_clk``.
 
 =================  ======  ====  =========================================
 Port               Dir     Bits  Function
@@ -374,10 +376,15 @@ long as the pipeline keeps that rate.
 ---------------
 
 The global hold (section 9.1) is set for the output in every cycle that
-follows a cycle in which the output holds five or more pixels. The
-pipeline delivers a pixel at the end of every cycle except the second and
-later cycles of a hold, so two more pixels arrive once the hold is set, at
-most seven are held, and one place stays free.
+follows a cycle in which the output holds five or more pixels. In a
+stream of one pixel a cycle, the pipeline delivers a pixel at the end of
+every cycle except the second and later cycles of a hold and the cycle in
+which the bubble that T passes in the first held cycle reaches the output
+(tile cache chapter, section 5.2). Six registers (T, D, B1, B2, S and O)
+lie between T and the output register, so with no other hold in between
+that bubble leaves the sixth cycle after the hold without a pixel. At most
+two more pixels therefore arrive once the hold is set, at most seven are
+held, and one place stays free.
 
 A stall from a stream of one pixel a cycle, with one pixel held when
 ``pix_tready`` falls, adds one pixel a cycle to the output. A stall of
@@ -431,7 +438,10 @@ Address       Name                 Dir   Where  Fields
 ============  ===================  ====  =====  ==================================
 
 Fields not listed read as 0 and ignore writes. Every configuration register
-resets to 0. ``apb_pstrb`` is honoured on configuration registers. The
+resets to 0. TILES_X and TILES_Y must be at least 1, because with either at
+0 the XMAX or YMAX of section 3.5 is negative. The seam table is not reset,
+so software must write it before the first frame after power-up.
+``apb_pstrb`` is honoured on configuration registers. The
 counters are 32 bits wide, count while a frame runs, stop at the frame end,
 and are cleared by START and by a reset of the core. ERRORS is cleared by
 the same two events. ``CYCLE_COUNT`` stops at the frame end, so
@@ -464,7 +474,9 @@ the request the core copies the configuration, clears the counters and
 ERRORS, invalidates both tile caches, resets its strip and row counters and
 starts to accept descriptors. The frame ends when the last pixel of the
 frame has been accepted on the output stream and no read is outstanding.
-BUSY then falls. BUSY stays set from the START write to the frame end, so
+BUSY then falls, a few ``clk`` cycles and two synchronizer stages later,
+within four ``apb_clk`` cycles at the frequencies of section 1.1. BUSY
+stays set from the START write to the frame end, so
 no configuration write can land during a frame or while the request is in
 flight.
 
@@ -532,7 +544,10 @@ leaves them unchanged.
 
 ``apb_rst_n`` resets the ``apb_clk`` domain. It asserts asynchronously and
 is released on the second rising ``apb_clk`` edge after ``apb_rst_n``
-rises, and the configuration registers one ``apb_clk`` cycle later. ``apb_pready`` is low from the moment it asserts. The configuration
+rises, and the configuration registers one ``apb_clk`` cycle later.
+``apb_pready`` is low from the moment it asserts until the domain leaves
+reset, so a transfer set up in the first ``apb_clk`` cycles after
+``apb_rst_n`` rises waits and then completes. The configuration
 registers return to 0, and a request in flight to the core is dropped. The
 core then drops its acknowledge. A frame that is running continues to its
 end. A start request in flight either started the frame before the reset
