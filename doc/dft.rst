@@ -52,35 +52,29 @@ Chain    Clock      Input         Output         Length
 =======  =========  ============  =============  ============================
 
 N_clk and N_apb are the numbers of scan flip-flops in each domain. The
-placed database of the current RTL holds 8,141 scan flip-flops, and its
-chains measure as listed below (hop length is the sum of the Manhattan
-distances between consecutive flops).
+hand-off layout (release 1.2) holds 8,959 scan flip-flops, 8,483 on ``clk``
+and 476 on ``apb_clk``, and its chains measure as listed below in the shift
+simulation of that layout.
 
-=======  =========  ======  ==========  ========
-Chain    Clock      Length  scan_out    Hops, um
-=======  =========  ======  ==========  ========
-0        clk        1097    inverted    1976
-1        clk        1097    inverted    1767
-2        clk        1097    inverted    1790
-3        clk        1097    inverted    2079
-4        clk        1096    true        2525
-5        clk        1096    true        2926
-6        clk        1096    true        2535
-7        apb_clk    465     inverted    920
-=======  =========  ======  ==========  ========
+=======  =========  ======  ==========
+Chain    Clock      Length  scan_out
+=======  =========  ======  ==========
+0 to 5   clk        1212    true
+6        clk        1211    inverted
+7        apb_clk    476     true
+=======  =========  ======  ==========
 
-The seven
-``clk`` chains differ in length by one flip-flop at most. The stitcher
-writes the lengths of the current layout, and every chain in order, to
-``build/ouzel_stch/reports/scan_chains.txt``, and the floorplan check and the
-shift simulation both read the chains back from the database.
+The seven ``clk`` chains differ in length by one flip-flop at most. The
+stitcher writes the lengths of the current layout, and every chain in order,
+to ``build/ouzel_stch/reports/scan_chains.txt``, and the floorplan check and
+the shift simulation both read the chains back from the database.
 
 Within a band the chain follows a serpentine over an even number of
 horizontal strips, so that it starts and ends at the west side of the band,
 next to the scan pins on the west edge. The strip height is
 sqrt(3 A / n) for a band of area A holding n flip-flops, which minimizes the
-sum of the hop lengths for an even spread. The report gives that sum for each
-chain.
+sum of the hop lengths (the Manhattan distances between consecutive flops)
+for an even spread. The stitcher's report gives that sum for each chain.
 
 1.3 Inversion
 -------------
