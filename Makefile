@@ -134,13 +134,14 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.inputs
 $(BUILD)/eco.inputs: FORCE | $(BUILD)/5_2_route.odb
 	$(call record_inputs,$@,$(ECO_IN))
 
-# A first round that leaves a violation writes no 5_3_eco.odb, and the
-# second round starts on its database.
+# A round that leaves a violation writes no 5_3_eco.odb, and the next
+# round starts on its database.
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
 	@rm -f $@
 	$(call run_logged,5_3_eco,$(OPENROAD) $(BLOCK)/eco.tcl)
 	@[ -f $@ ] || { ECO_ROUND=2 $(OPENROAD) $(BLOCK)/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_round2.log; }
-	@[ -f $@ ] || { echo "eco: the second round wrote no $@"; exit 1; }
+	@[ -f $@ ] || { ECO_ROUND=3 $(OPENROAD) $(BLOCK)/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_round3.log; }
+	@[ -f $@ ] || { echo "eco: the third round wrote no $@"; exit 1; }
 
 $(BUILD)/finish.inputs: FORCE | $(BUILD)/5_3_eco.odb
 	$(call record_inputs,$@,$(FINISH_IN))

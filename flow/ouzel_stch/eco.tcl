@@ -190,7 +190,9 @@ proc write_eco_summary {before after cells nets markers_before markers_after} {
 # A round that leaves a violation is followed by one more on its own
 # database, up to eco_rounds. The routed round loses a few ps against the
 # repair on extracted parasitics, and the next round repairs that remainder.
-set eco_rounds 2
+# In dev-3 the second round's detailed route took 13 ps from a tag set gate's
+# enable (+10.8 ps expected, -2.6 ps routed), so a third round may follow.
+set eco_rounds 3
 set eco_round 1
 if {[info exists ::env(ECO_ROUND)]} {
   set eco_round $::env(ECO_ROUND)
