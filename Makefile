@@ -42,7 +42,7 @@ PLACE_IN     := $(BUILD)/2_floorplan.odb $(SETUP) $(FLOW_LIB) $(SDC) $(SCAN) $(B
 CTS_IN       := $(BUILD)/3_place.odb $(SETUP) $(FLOW_LIB) $(SDC) $(BLOCK)/clock.tcl
 GRT_IN       := $(BUILD)/4_cts.odb $(SETUP) $(FLOW_LIB) $(SDC) $(BLOCK)/route.tcl
 ROUTE_IN     := $(BUILD)/5_1_grt.odb $(SETUP) $(FLOW_LIB) $(SDC) $(BLOCK)/route.tcl
-ECO_IN       := $(BUILD)/5_2_route.odb $(SETUP) $(FLOW_LIB) $(SDC) $(BLOCK)/eco.tcl
+ECO_IN       := $(BUILD)/5_2_route.odb $(SETUP) $(FLOW_LIB) $(SDC) $(BLOCK)/eco.tcl $(BLOCK)/eco_vt.tcl
 FINISH_IN    := $(BUILD)/5_3_eco.odb $(SETUP) $(FLOW_LIB) $(SDC) $(BLOCK)/finish.tcl
 GDS_IN       := $(BUILD)/final.def $(SETUP) flow/klayout/stream.tcl flow/klayout/stream.py
 
@@ -135,13 +135,15 @@ $(BUILD)/eco.inputs: FORCE | $(BUILD)/5_2_route.odb
 	$(call record_inputs,$@,$(ECO_IN))
 
 # A round that leaves a violation writes no 5_3_eco.odb, and the next
-# round starts on its database.
+# round starts on its database. Threshold swaps in place then close what
+# the last round's route took back.
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
 	@rm -f $@
 	$(call run_logged,5_3_eco,$(OPENROAD) $(BLOCK)/eco.tcl)
 	@[ -f $@ ] || { ECO_ROUND=2 $(OPENROAD) $(BLOCK)/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_round2.log; }
 	@[ -f $@ ] || { ECO_ROUND=3 $(OPENROAD) $(BLOCK)/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_round3.log; }
 	@[ -f $@ ] || { echo "eco: the third round wrote no $@"; exit 1; }
+	$(call run_logged,5_3_eco_vt,$(OPENROAD) $(BLOCK)/eco_vt.tcl)
 
 $(BUILD)/finish.inputs: FORCE | $(BUILD)/5_3_eco.odb
 	$(call record_inputs,$@,$(FINISH_IN))
