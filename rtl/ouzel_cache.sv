@@ -533,8 +533,9 @@ module ouzel_cache #(
   logic [1:0][8:0]      cache_d_pf_tx;
   logic [1:0][1:0]      cache_d_pf_col;
   logic [1:0]           cache_d_pf_tag_col;
-  logic [3:0][1:0][2:0] cache_d_pf_row_a;
+  logic [3:0][4:0][2:0] cache_d_pf_row_a;
   logic [2:0]           cache_d_pf_row_b;
+  logic [1:0][1:0][1:0] cache_d_pf_word_col;
 
   // A pass that misses in D and brings no candidates leaves the register as
   // it is, so a candidate skipped for that miss is checked again.
@@ -556,14 +557,23 @@ module ouzel_cache #(
     end
   end
 
-  // Kept copies of the row, two per column for the table read (flags and
-  // tag bits) and one for the allocation, and of the candidate columns for
-  // the allocation and its tag.
+  // Kept copies of the row, five per column for the table read (flags and
+  // four parts of the tag) and one for the allocation, and of the candidate
+  // columns, two per candidate for the word read and one for the allocation
+  // and its tag. Each copy then drives fewer than 48 sinks.
   for (genvar c = 0; c < 4; c++) begin : g_pf_row
     (* keep *)
     always_ff @(posedge d_clk) begin
       if (pf_load)
-        cache_d_pf_row_a[c] <= {2{cand_ty[2:0]}};
+        cache_d_pf_row_a[c] <= {5{cand_ty[2:0]}};
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_pf_word_col
+    (* keep *)
+    always_ff @(posedge d_clk) begin
+      if (pf_load)
+        cache_d_pf_word_col[c] <= {2{cand_tx[c][1:0]}};
     end
   end
 
@@ -591,13 +601,14 @@ module ouzel_cache #(
   // the row is read through its own copies of the row register
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [1:0][2:0] row;
+      logic [4:0][2:0] row;
       logic [4:0]      flag_set;
-      logic [4:0]      tag_set;
+      logic [12:0]     tag;
       row      = cache_d_pf_row_a[c];
       flag_set = {row[0], 2'(c)};
-      tag_set  = {row[1], 2'(c)};
-      pf_row_word[c] = {entry_valid[flag_set], entry_pending[flag_set], entry_tag[tag_set]};
+      tag      = {entry_tag[{row[1], 2'(c)}][12:10], entry_tag[{row[2], 2'(c)}][9:7],
+                  entry_tag[{row[3], 2'(c)}][6:4],   entry_tag[{row[4], 2'(c)}][3:0]};
+      pf_row_word[c] = {entry_valid[flag_set], entry_pending[flag_set], tag};
     end
   end
 
@@ -612,7 +623,8 @@ module ouzel_cache #(
       logic       conflict;
       pf_tx    = cache_d_pf_tx[c];
       col      = pf_tx[1:0];
-      word     = pf_row_word[col];
+      word     = {pf_row_word[cache_d_pf_word_col[c][0]][14:7],
+                  pf_row_word[cache_d_pf_word_col[c][1]][6:0]};
       present  = word[13] | (word[14] & (word[12:0] == {pf_tx[8:2], cache_d_pf_ty[8:3]}));
       conflict = t_here & ((pf_row == lane_row[0]) | (pf_row == lane_row[1]))
                         & ((col == lane_col[0]) | (col == lane_col[1]));
