@@ -995,3 +995,42 @@ global route itself. DRC is the sign-off count on the GDS.
      - netlist and databases to 5_2_route.odb byte-identical to dev-1's,
        and 5_3_eco_round1.odb to dev-2's
      - clock_power.rst
+   * - func-8
+     - 4ce97b5
+     - function checks of ouzel_stch with the prefetch case (signoff
+       --only lock,design,bench,mutants,coverage -j 3)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every item passed in 401 s; 620 pixels a kcycle; survivors 1
+       (equivalent) and 101
+     - prefetch_tag.rst
+   * - dev-3
+     - 7eccd12 (ECO rounds 3 and threshold swaps of b9f44e9 and b3de585
+       by hand)
+     - make signoff from a clean clone beside the lock, 12 threads, to its
+       views; signoff --record -j 12 and own checks on its build
+     - +3.7
+     - 0
+     - +16.7 / +11.3
+     - 0
+     - 0
+     - 9,400.7 um2, 60,170 cells; SIGNOFF PASS of ouzel_stch (29 checks,
+       lock and rebuilt among them); logic 22.44 mW, block 93.88 mW;
+       own check register fanout failed (106 sinks); 6 / 29 gated groups
+       over 5 ps at SS / FF
+     - prefetch_tag.rst
+   * - func-9
+     - ca27593
+     - function checks of ouzel_stch with the register copies (signoff
+       --only lock,design,bench,mutants,coverage -j 3)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every item passed in 428 s; survivors 1 (equivalent) and 101;
+       register fanout 43 at the floorplan
+     - prefetch_tag.rst
