@@ -1034,3 +1034,15 @@ global route itself. DRC is the sign-off count on the GDS.
      - every item passed in 428 s; survivors 1 (equivalent) and 101;
        register fanout 43 at the floorplan
      - prefetch_tag.rst
+   * - ci-12
+     - ca27593
+     - .ci/run on a clean clone with an empty HOME, 4 flow threads and 3
+       sign-off cores beside dev-4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 1,205 s; chains at global placement 1,225 / 1,224 (clk)
+       and 476 (apb_clk)
+     - prefetch_tag.rst

@@ -164,14 +164,28 @@ most (59,983 cells). Every bench run passes (21.7 s), and
 lock,design,bench,mutants,coverage -j 3`` passed in 428 s with the same
 two survivors. The copies also take the buffers off the row register on
 the path that missed setup in dev-3 (94 ps of buffers behind the row
-register in worst_setup_dev3.txt). No layout of this RTL has been routed yet.
+register in worst_setup_dev3.txt).
+
+dev-4 is the flow on ca27593 in a working build at 8 threads, run to
+judge the copies at placement and global route (eco_dev4.txt). On its
+placed database the register fanout check reads 44 sinks at most. After the
+tree, setup at SS is +8.9 ps (-5.9 ps in dev-3) and hold +17.4 / +10.7 ps
+at SS / FF. After the global route and its repair, setup is -3.6 ps
+(+0.8 ps in dev-3), on ``u_hold.hold_index_select[0]_reg`` to
+``u_cache0.cache_t_raw_first[2]_reg``, with no overflow. The prefetch
+paths now come after it: the worst from a row copy reaches
+``u_cache0.entry_req[9]_reg`` at +3.1 ps, and no tag enable is among the
+worst three. ci-12, ``.ci/run`` on a clean clone of ca27593 with an empty
+HOME, passed in 1,205 s; its floorplan check reads chains of 1,225 and
+1,224 flip-flops on ``clk`` and 476 on ``apb_clk`` at global placement.
 
 6. Failed or unchecked
 ======================
 
 * dev-3 failed the register fanout limit and the logic power target, as
-  above. ca27593's fanout was checked at the floorplan only, and its
-  power, timing and clock tree are not measured.
+  above. ca27593's fanout was checked at the floorplan and on dev-4's
+  placement only, and its routed timing, clock tree and power are not
+  measured.
 * Why the ECO rounds' expected slack on the tag enable parted from the
   routed result by 11 to 13 ps was not found.
 * The third ECO round and the threshold swaps ran by hand on dev-3's
