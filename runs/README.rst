@@ -1046,3 +1046,15 @@ global route itself. DRC is the sign-off count on the GDS.
      - passed in 1,205 s; chains at global placement 1,225 / 1,224 (clk)
        and 476 (apb_clk)
      - prefetch_tag.rst
+   * - top-18
+     - 7eccd12 (dev-3's clone)
+     - ouzel_top flow and sign-off on dev-3's views and report (6 threads)
+     - +23.7
+     - 0
+     - +32.7
+     - 0
+     - 0
+     - SIGNOFF OPEN: 28 passed, levels and record among them, ir open
+       under its tool row (4.19 % / 5.37 %); 94.43 mW; mesh drop
+       0.262 % / 0.269 %
+     - prefetch_tag.rst

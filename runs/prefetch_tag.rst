@@ -149,8 +149,14 @@ inverted, chain 7 at 476), and the four-state simulation passed. Register
 fanout failed: the eight tag copies of the prefetch row register drove 106
 sinks each and two candidate column registers 64, against the
 specification's 48. dev-3 is therefore not a release candidate, and its
-views were not committed. The integration level and flat timing were not
-run on it.
+views were not committed. Flat timing was not run on it.
+
+The integration level was built and signed off on dev-3's views and
+report (top-18, ``make top-signoff`` in the clone, signoff_top18.txt). It
+gave SIGNOFF OPEN with 28 checks passed, levels and record among them,
++23.7 ps of setup, +32.7 ps of hold and 94.43 mW on the workload. The ir
+item, tried again, still reads 4.19 % on VDD and 5.37 % on VSS and stays
+open under its tool row, and the mesh drop is 0.262 % and 0.269 %.
 
 5. Register copies (ca27593)
 ============================
@@ -191,7 +197,7 @@ HOME, passed in 1,205 s; its floorplan check reads chains of 1,225 and
 * The third ECO round and the threshold swaps ran by hand on dev-3's
   build with the committed scripts. No clean clone has yet run them
   inside ``make eco``.
-* dev-3's integration level, flat timing and views were not run or
+* dev-3's flat timing was not run, and its views and records were not
   committed, because dev-3 is not a release candidate.
 * The extra logic power of dev-3 was not split between the faster
   workload and the added cells.
