@@ -1058,3 +1058,16 @@ global route itself. DRC is the sign-off count on the GDS.
        under its tool row (4.19 % / 5.37 %); 94.43 mW; mesh drop
        0.262 % / 0.269 %
      - prefetch_tag.rst
+   * - dev-4
+     - ca27593
+     - flow in a working build at 8 threads; stopped in its first ECO
+       round at the session's end
+     - -3.6 after the global route's repair; -23.6 routed
+     - -130.0 routed
+     - +12.1 / +2.6 routed
+     - 0
+     - 0 after detailed route
+     - register fanout 44 on the placement; 58 gated groups over 5 ps and
+       5 port registers outside their limits on the routed tree, 32 and 0
+       after the first trims
+     - prefetch_tag.rst

@@ -181,7 +181,12 @@ at SS / FF. After the global route and its repair, setup is -3.6 ps
 ``u_cache0.cache_t_raw_first[2]_reg``, with no overflow. The prefetch
 paths now come after it: the worst from a row copy reaches
 ``u_cache0.entry_req[9]_reg`` at +3.1 ps, and no tag enable is among the
-worst three. ci-12, ``.ci/run`` on a clean clone of ca27593 with an empty
+worst three. The detailed route ended with no DRC marker, and on its
+extracted parasitics the ECO stage found -23.6 ps of setup at SS (TNS
+-130.0 ps, -9.5 ps in dev-3), hold +12.1 / +2.6 ps at SS / FF, 58 gated
+groups over 5 ps and 5 port registers outside their limits, 32 and 0
+after its first trims. dev-4 was stopped there, in its first ECO round,
+when the session ended. ci-12, ``.ci/run`` on a clean clone of ca27593 with an empty
 HOME, passed in 1,205 s; its floorplan check reads chains of 1,225 and
 1,224 flip-flops on ``clk`` and 476 on ``apb_clk`` at global placement.
 
@@ -192,6 +197,8 @@ HOME, passed in 1,205 s; its floorplan check reads chains of 1,225 and
   above. ca27593's fanout was checked at the floorplan and on dev-4's
   placement only, and its routed timing, clock tree and power are not
   measured.
+* dev-4 was stopped in its first ECO round, with -23.6 ps of setup at
+  SS on the routed database; its worst paths were not read.
 * Why the ECO rounds' expected slack on the tag enable parted from the
   routed result by 11 to 13 ps was not found.
 * The third ECO round and the threshold swaps ran by hand on dev-3's
