@@ -234,7 +234,7 @@ bench:
 	sh tb/run.sh
 
 lint:
-	sh tests/lint.sh
+	bash tests/lint.sh
 
 # The views, the whole sign-off run and the project's own checks on the
 # same layout, then the integration level on the committed views and the

@@ -111,6 +111,8 @@ module ouzel_desc (
   // the hold. Only the read pointer belongs to the front stage group. Every
   // accepted descriptor is written into the free entry at the write pointer,
   // and only a matching one moves the pointer, so a dropped one is never read.
+  // Each entry has a clock gate of its own, opened only by its write, since
+  // the entries hold still for hundreds of cycles between descriptors.
   logic [DEPTH-1:0][143:0] desc_fifo_entry;
   logic [2:0]              read_pointer_next;
   logic [2:0]              count_after_read;
@@ -120,9 +122,23 @@ module ouzel_desc (
   assign read_pointer_next = (!rst_sync_n || frame_start) ? 3'd0 : desc_read_pointer + 3'(read_advance);
   assign count_after_read  = write_pointer - read_pointer_next;
 
-  always_ff @(posedge clk) begin
-    if (accept)
-      desc_fifo_entry[write_pointer[1:0]] <= desc_data[143:0];
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    ouzel_clock_gate u_gate_entry (
+      .clk     (clk),
+      .enable  (accept & (write_pointer[1:0] == 2'(e))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [143:0] desc_entry;
+
+    always_ff @(posedge entry_clk) begin
+      desc_entry <= desc_data[143:0];
+    end
+
+    assign desc_fifo_entry[e] = desc_entry;
   end
 
   always_ff @(posedge read_clk) begin

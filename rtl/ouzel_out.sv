@@ -139,26 +139,38 @@ module ouzel_out (
   // ---------------------------------------------------------------------------
   // FIFO storage, last and first kept beside the pixel
   // ---------------------------------------------------------------------------
-  // Both pointers also drive one-hot copies, one for each half of the word,
-  // which steer the entry writes and the head read.
+  // The write pointer drives a one-hot copy that opens the clock gate of
+  // the entry written. The entries are written only while the stream is
+  // held off, so they are gated rather than loaded through enables. The read
+  // pointer drives two one-hot copies, one for each half of the head read.
   logic [31:0]                  store_word [STORE_DEPTH];
   logic [31:0]                  store_head;
-  logic [1:0][STORE_DEPTH-1:0]  out_write_select;
+  logic [STORE_DEPTH-1:0]       out_write_select;
   logic [1:0][STORE_DEPTH-1:0]  out_read_select;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    out_write_select <= {2{STORE_DEPTH'(1) << write_pointer_next}};
+    out_write_select <= STORE_DEPTH'(1) << write_pointer_next;
     out_read_select  <= {2{STORE_DEPTH'(1) << read_pointer_next}};
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < STORE_DEPTH; e++) begin
-      if (store_write & out_write_select[0][e])
-        store_word[e][15:0] <= out_o_pixel[15:0];
-      if (store_write & out_write_select[1][e])
-        store_word[e][31:16] <= {out_o_first, out_o_last, out_o_pixel[29:16]};
+  for (genvar e = 0; e < STORE_DEPTH; e++) begin : g_store
+    logic store_clk;
+
+    ouzel_clock_gate u_gate_store (
+      .clk     (clk),
+      .enable  (store_write & out_write_select[e]),
+      .scan_en (scan_en),
+      .gclk    (store_clk)
+    );
+
+    logic [31:0] store_entry;
+
+    always_ff @(posedge store_clk) begin
+      store_entry <= {out_o_first, out_o_last, out_o_pixel};
     end
+
+    assign store_word[e] = store_entry;
   end
 
   always_comb begin

@@ -94,7 +94,6 @@ module ouzel_regs_core
   logic        frame_busy_next;
   logic [COUNTER_COUNT-1:0]       count_event;
   logic [31:0]                    count [COUNTER_COUNT];
-  logic                           count_low_full [COUNTER_COUNT];
   logic        axi_error;
   logic        desc_error;
   logic [31:0] read_value;
@@ -322,21 +321,37 @@ module ouzel_regs_core
     end
   end
 
+  // Each counter has a clock gate of its own, open on its event, a start
+  // or the reset, because most events come a few times a row.
   for (genvar k = 0; k < COUNTER_COUNT; k++) begin : g_counter
-    always_ff @(posedge clk) begin
+    logic counter_clk;
+
+    ouzel_clock_gate u_gate_counter (
+      .clk     (clk),
+      .enable  (count_event[k] | accept_start | ~reset_copy_n[RESET_FRAME]),
+      .scan_en (scan_en),
+      .gclk    (counter_clk)
+    );
+
+    logic [31:0] count_value;
+    logic        count_low_full;
+
+    always_ff @(posedge counter_clk) begin
       if (!reset_copy_n[RESET_FRAME]) begin
-        count[k]          <= 32'd0;
-        count_low_full[k] <= 1'b0;
+        count_value    <= 32'd0;
+        count_low_full <= 1'b0;
       end else if (accept_start) begin
-        count[k]          <= 32'd0;
-        count_low_full[k] <= 1'b0;
+        count_value    <= 32'd0;
+        count_low_full <= 1'b0;
       end else if (count_event[k]) begin
-        count[k][15:0]    <= count[k][15:0] + 16'd1;
-        count_low_full[k] <= count[k][15:0] == 16'hFFFE;
-        if (count_low_full[k])
-          count[k][31:16] <= count[k][31:16] + 16'd1;
+        count_value[15:0] <= count_value[15:0] + 16'd1;
+        count_low_full    <= count_value[15:0] == 16'hFFFE;
+        if (count_low_full)
+          count_value[31:16] <= count_value[31:16] + 16'd1;
       end
     end
+
+    assign count[k] = count_value;
   end
 
   always_ff @(posedge clk) begin
