@@ -111,8 +111,12 @@ module ouzel_desc (
   // the hold. Only the read pointer belongs to the front stage group. Every
   // accepted descriptor is written into the free entry at the write pointer,
   // and only a matching one moves the pointer, so a dropped one is never read.
-  // Each entry has a clock gate of its own, opened only by its write, since
-  // the entries hold still for hundreds of cycles between descriptors.
+  // Each entry has a clock gate of its own, since the entries hold still for
+  // hundreds of cycles between descriptors. The gate at the write pointer
+  // opens whenever ready is high, and the entry then also takes the port's
+  // data in cycles without a descriptor. That entry is free, and the
+  // pointer moves only on a push. desc_valid stays out of the enable, so
+  // no clock gate times against the port's input delay.
   logic [DEPTH-1:0][143:0] desc_fifo_entry;
   logic [2:0]              read_pointer_next;
   logic [2:0]              count_after_read;
@@ -127,7 +131,7 @@ module ouzel_desc (
 
     ouzel_clock_gate u_gate_entry (
       .clk     (clk),
-      .enable  (accept & (write_pointer[1:0] == 2'(e))),
+      .enable  (desc_ready_q & (write_pointer[1:0] == 2'(e))),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );

@@ -140,9 +140,12 @@ module ouzel_out (
   // FIFO storage, last and first kept beside the pixel
   // ---------------------------------------------------------------------------
   // The write pointer drives a one-hot copy that opens the clock gate of
-  // the entry written. The entries are written only while the stream is
-  // held off, so they are gated rather than loaded through enables. The read
-  // pointer drives two one-hot copies, one for each half of the head read.
+  // the entry at the pointer on every push, and the pointer moves only on a
+  // store write. The entry at the pointer is free on every push, because
+  // the high-water mark leaves the store one place short of full.
+  // pix_tready stays out of the enable, so no clock gate times against the
+  // port's input delay. The read pointer drives two one-hot copies, one for
+  // each half of the head read.
   logic [31:0]                  store_word [STORE_DEPTH];
   logic [31:0]                  store_head;
   logic [STORE_DEPTH-1:0]       out_write_select;
@@ -159,7 +162,7 @@ module ouzel_out (
 
     ouzel_clock_gate u_gate_store (
       .clk     (clk),
-      .enable  (store_write & out_write_select[e]),
+      .enable  (push & out_write_select[e]),
       .scan_en (scan_en),
       .gclk    (store_clk)
     );

@@ -55,6 +55,23 @@ foreach error [sta::check_timing_cmd 0 1 1 1 1 1 1] {
 verdict constrained $problems "no unconstrained endpoint, unclocked register, loop or output without a delay"
 
 # ----------------------------------------------------------------------------
+# Clock gates off the ports
+# ----------------------------------------------------------------------------
+# A gate's enable is checked at the gate's own clock pin, which leads its
+# registers. An enable reached from a port would take that lead out of the
+# port's input budget, and the clock stage would count the gate among the
+# port registers that it moves.
+set problems {}
+set inputs [lmap port [get_ports -filter "direction == input"] \
+  {expr {[get_name $port] in {clk apb_clk scan_en} ? [continue] : $port}}]
+foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    lappend problems [get_full_name $cell]
+  }
+}
+verdict gate_enables $problems "no clock gate enable in the combinational fanout of an input"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 set grid  [[[ord::get_db] getTech] getManufacturingGrid]
