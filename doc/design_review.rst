@@ -407,10 +407,11 @@ finding, and E2 to E4 apply to the next ECO. The findings are listed below.
      - high
      - No ECO. The interface (7.3) is corrected to describe the empty
        frame that the RTL runs.
-     - A testbench episode that starts a frame with each register at 0 and
-       checks that BUSY falls. The testbench is locked for the clock
-       network release, so the episode is listed as pending in the
-       sign-off (``empty_frame_bench``) until it can be added.
+     - The bench test ``empty_frame`` (apb run) starts three empty
+       frames, ``OUT_STRIPS`` at 0, ``OUT_ROWS`` at 0 and both at their
+       reset values, each after a frame that leaves every counter and
+       ERRORS non-zero. It checks that BUSY falls within 11 ``apb_clk``
+       cycles, that no descriptor, read or beat passes, and the counters.
    * - E2
      - The integration level of an ECO would simulate the old RTL. The
        top's design file lists the block's RTL files, which stay unpatched
