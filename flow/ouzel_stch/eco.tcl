@@ -117,10 +117,14 @@ proc print_eco_figures {stage figures} {
 # release must not fall under.
 set eco_setup_floor 0.3
 
-proc violates {figures} {
+proc timing_violates {figures} {
   global eco_setup_floor
   return [expr {[dict get $figures setup_wns] < $eco_setup_floor || [dict get $figures hold_wns_ss] < 0
-    || [dict get $figures hold_wns_ff] < 0 || [dict get $figures slew] > 0
+    || [dict get $figures hold_wns_ff] < 0}]
+}
+
+proc violates {figures} {
+  return [expr {[timing_violates $figures] || [dict get $figures slew] > 0
     || [dict get $figures capacitance] > 0}]
 }
 
@@ -253,6 +257,13 @@ if {![violates $before] && $misses_before == 0} {
   exit
 }
 
+# A database that meets setup, hold and the port limits gets only the
+# electrical repair, with no clock trims and no timing repair, so that few
+# nets are routed again. dev-6 met timing with 3 slew misses on one scan
+# net, and the full round took it from +4.0 to -30.6 ps.
+set timing_round [expr {[timing_violates $before] || $misses_before > 0}]
+puts "eco.tcl: [expr {$timing_round ? {timing and electrical} : {electrical}}] round"
+
 # ----------------------------------------------------------------------------
 # Snapshot of cells and nets
 # ----------------------------------------------------------------------------
@@ -364,7 +375,7 @@ proc group_errors {} {
 
 set group_step [dict create]
 set group_target [expr {$gate_balance_limit - $trim_margin}]
-for {set pass 1} {$pass <= 8} {incr pass} {
+for {set pass 1} {$timing_round && $pass <= 8} {incr pass} {
   set errors [group_errors]
   set undo [dict create]
   dict for {gate offsets} $errors {
@@ -442,7 +453,7 @@ proc shared_sinks {inst} {
 }
 
 set blocked [dict create]
-for {set pass 1} {$pass <= 6} {incr pass} {
+for {set pass 1} {$timing_round && $pass <= 6} {incr pass} {
   set errors [group_errors]
   set side [dict create]
   dict for {gate offsets} $errors {
@@ -511,7 +522,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 set port_pins [port_register_pins]
 set capture_limits [port_capture_limits $port_early_limits]
 set port_target [expr {$port_skew_limit - $port_skew_margin}]
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$timing_round && $pass <= 4} {incr pass} {
   set faster [dict create]
   set slower [dict create]
   dict for {pin by_corner} [clock_offsets $stage_corners $port_pins] {
@@ -570,9 +581,11 @@ set_case_analysis 0 [get_ports scan_en]
 # (u_cache0.cache_d_p11[12] to u_bilinear.bilinear_b1_bot[18]). The margin
 # is kept here and not in setup.tcl, which every stage reads.
 set eco_setup_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_hold_all_modes
+if {$timing_round} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_hold_all_modes
+}
 step_done repair
 
 # Unchanged cells stay locked while the placer runs, and only new and
