@@ -141,6 +141,17 @@ stage group. Because the hold acts one cycle after a miss is seen, the
 items caught in flight are kept in order in a two-entry replay buffer and
 re-enter T before anything else when the hold falls.
 
+Storage that is written far less often than once a cycle is loaded through
+clock gates too, because a flip-flop on the free clock draws about 1 uW on
+the workload whether or not its data changes. Each descriptor FIFO entry,
+each output FIFO entry and each event counter has a gate of its own. The
+descriptor entry at the write pointer is open while ``desc_ready`` is high,
+and the output FIFO entry at the write pointer on every push. Either entry
+is free then, and its pointer moves only on a write. No gate enable is
+reached from an input, because a gate's enable is checked at the gate's
+clock pin, which leads its registers. A counter's gate is open on its
+event, on a START and during the reset.
+
 Every SRAM read is captured once, in the cycle after it, whatever the hold.
 The bank read of an item is addressed in T, and its data is captured in the
 next cycle, so no fill can write a set between the compare and the read of
@@ -337,7 +348,7 @@ and the rest is the block's limit in 1.1.
 --------------
 
 The ``clk`` pin is at the middle of the south edge. One tree reaches the
-flip-flops, the 91 clock gates and the SRAM clock pins, with no separate
+flip-flops, the 109 clock gates and the SRAM clock pins, with no separate
 macro tree. ``apb_clk`` enters from the west edge. The tree is planned from
 its sinks for power, because its buffers draw most of the logic's power,
 and its rules are listed below.
