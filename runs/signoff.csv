@@ -1,21 +1,21 @@
 name,figure,value
 ouzel_stch,bench_latency_cycles,25
-ouzel_stch,bench_pixels_per_kcycle,608
+ouzel_stch,bench_pixels_per_kcycle,620
 ouzel_stch,bench_pt_latency_cycles,2
-ouzel_stch,cell_area_um2,9187.02
+ouzel_stch,cell_area_um2,9220.28
 ouzel_stch,core_area_um2,25609.5
 ouzel_stch,die_area_um2,26315.7
 ouzel_stch,die_aspect,1.40434
-ouzel_stch,excepted_endpoints,2936
+ouzel_stch,excepted_endpoints,2964
 ouzel_stch,exceptions,18
-ouzel_stch,hold_slack_ns,0.010121
+ouzel_stch,hold_slack_ns,0.002722
 ouzel_stch,max_delays_ns,5.889
 ouzel_stch,period_ns,0.889
-ouzel_stch,power_mw,93.2716
-ouzel_stch,setup_slack_ns,0.00699
-ouzel_stch,synth_cells,57544
-ouzel_stch,timed_endpoints,38058
-ouzel_stch,wire_length_um,426491
+ouzel_stch,power_mw,92.1447
+ouzel_stch,setup_slack_ns,0.00357
+ouzel_stch,synth_cells,58162
+ouzel_stch,timed_endpoints,38418
+ouzel_stch,wire_length_um,431086
 ouzel_top,bench_latency_cycles,25
 ouzel_top,bench_pixels_per_kcycle,608
 ouzel_top,bench_pt_latency_cycles,2

@@ -27,6 +27,39 @@ while read -r f; do
   FILES+=("$RTL_ROOT/$f")
 done < <("$ROOT/tests/lint.sh" --list)
 
+# Icarus 13 takes an index into a packed array as a constant expression when
+# the index is itself a select of another packed array, as in the prefetch
+# word read of ouzel_cache.sv, and stops. The copy in the build folder reads
+# the two words through variables first, which is the same logic. Any other
+# text there fails the run, so a change to that statement is seen here.
+mkdir -p "$BUILD/rtl"
+for i in "${!FILES[@]}"; do
+  [ "$(basename "${FILES[$i]}")" = ouzel_cache.sv ] || continue
+  python3 - "${FILES[$i]}" "$BUILD/rtl/ouzel_cache.sv" <<'PYTHON' || { echo "four_state: FAIL, prefetch word read of ouzel_cache.sv not found as expected"; exit 1; }
+import sys
+text = open(sys.argv[1]).read()
+edits = [
+    ("      logic [14:0] word;\n",
+     "      logic [14:0] word;\n"
+     "      logic [1:0][1:0] word_col;\n"
+     "      logic [14:0] high_word;\n"
+     "      logic [14:0] low_word;\n"),
+    ("      word     = {pf_row_word[cache_d_pf_word_col[c][0]][14:7],\n"
+     "                  pf_row_word[cache_d_pf_word_col[c][1]][6:0]};\n",
+     "      word_col  = cache_d_pf_word_col[c];\n"
+     "      high_word = pf_row_word[word_col[0]];\n"
+     "      low_word  = pf_row_word[word_col[1]];\n"
+     "      word      = {high_word[14:7], low_word[6:0]};\n"),
+]
+for old, new in edits:
+    if text.count(old) != 1:
+        sys.exit(1)
+    text = text.replace(old, new)
+open(sys.argv[2], "w").write(text)
+PYTHON
+  FILES[$i]="$BUILD/rtl/ouzel_cache.sv"
+done
+
 iverilog -g2012 -s four_state_tb -o "$BUILD/four_state.vvp" \
   "${FILES[@]}" \
   "$ROOT/tests/models/ICGx1_ASAP7_75t_R.v" "$ROOT/tests/models/DFFASRHQNx1_ASAP7_75t_R.v" \
