@@ -477,3 +477,9 @@ removes them. Leaf buffers of any size cost about the same energy for each
 flip-flop served at the same slew, so the saving comes from filling the
 leaves to the slew cap. The budget gives a network of about 4.9 mW and a
 logic power of about 21.5 mW, within the target with the reserve.
+
+The whole-tag prefetch check raised the logic power to 22.44 mW, because
+its compare adds logic and the workload runs about 2 % faster with fewer
+misses. The clock gates on the descriptor FIFO, the output FIFO and the
+event counters (2.3) take about 1.2 mW of flip-flop clock power off the
+free tree, and the logic then draws 20.70 mW.

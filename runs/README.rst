@@ -1071,3 +1071,62 @@ global route itself. DRC is the sign-off count on the GDS.
        5 port registers outside their limits on the routed tree, 32 and 0
        after the first trims
      - prefetch_tag.rst
+   * - dev-4 (ECO)
+     - ca27593 (working build)
+     - its first ECO round finished on 4 cores and was stopped in the
+       second
+     - +10.0 expected, -1.6 routed
+     - -1.6
+     - +17.7 / +11.5
+     - 0
+     - 0
+     - worst path u_project.x2_sy[8] to u_cache1.cache_t_raw_first[1],
+       58 ps of launch against capture clock
+     - storage_gates.rst
+   * - func-10
+     - 9a2a72c
+     - function checks of the storage clock gates (signoff --only
+       lock,design,bench,mutants,coverage -j 3)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every item passed in 575 s; new survivor 103 (upper half of the
+       DESC_DROPPED counter), killed by the drop_carry test
+     - storage_gates.rst
+   * - dev-5
+     - 9a2a72c
+     - clean clone beside the lock, 12 threads; stopped in the clock
+       stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - EST-0104 in the port skew step: 11 clock gates whose enables came
+       from desc_valid and pix_tready were taken for port registers
+     - storage_gates.rst
+   * - func-11
+     - 271a886
+     - function checks with the empty_frame and drop_carry tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every item passed in 769 s; survivors 1 (equivalent) and 101
+     - storage_gates.rst
+   * - dev-6
+     - f705dbc to the route, 6909182 from the ECO stage; views 78d76ab
+     - clean clone beside the lock, 12 threads; signoff --record -j 12
+       and own checks on its build
+     - +3.6 (+4.0 routed; -30.6 after a trimming round, replaced)
+     - 0
+     - +14.0 / +2.7
+     - 0
+     - 0
+     - 9,220.3 um2, 58,162 cells; SIGNOFF PASS of ouzel_stch (29 checks);
+       logic 20.70 mW, block 92.14 mW; register fanout 46; every own
+       check passed; 41 / 61 gated groups over 5 ps at SS / FF
+     - storage_gates.rst

@@ -121,3 +121,73 @@ trims and timing repair. dev-6 ran its ECO stage again on 6909182. The
 bench commits between f705dbc and 6909182 change design.json, and the
 synthesis that this started gave the same netlist, so no later stage ran
 again before the ECO stage.
+
+The electrical round resized 3 cells and routed 95 nets again, 90 of them
+because the incremental global route left their wires ending inside a
+pin. It left 0 DRC markers::
+
+    figure                                 before        after
+    setup WNS ss (ps)                         4.0          3.6
+    hold WNS ss (ps)                         14.2         14.0
+    hold WNS ff (ps)                          3.4          3.3
+    max slew violations                         3            0
+    nets rerouted                               -           95
+
+Setup stayed above the ECO stage's +3 ps target, so the threshold swaps
+that follow the rounds made no change. The ECO stage took 2,417 s, of
+which the detailed route of the 95 nets took most.
+
+6. Sign-off of dev-6
+====================
+
+The views of dev-6 were committed at 78d76ab. On dev-6's build and that
+commit, ``signoff run signoff/ouzel_stch.toml --record -j 12`` gave
+SIGNOFF PASS with 29 checks, rebuilt among them (signoff_dev6.txt). Its
+figures are compared with dev-3's in the table below.
+
+==================================  ======================  ======================
+Figure                              dev-3                   dev-6
+==================================  ======================  ======================
+setup at SS                         +3.7 ps                 +3.6 ps
+hold (worst corner)                 +11.3 ps (FF)           +2.7 ps (FF)
+block power                         93.88 mW                92.14 mW
+logic power (less SRAMs)            22.44 mW                20.70 mW
+flip-flops' power                   10.04 mW                8.87 mW
+clock gates                         91                      109
+cells by sign-off's synthesis       60,170                  58,162
+cell area                           9,187 um2 (dev-2)       9,220 um2
+register fanout                     106 (fails)             46
+SLVT share                          \-                      13.7 %
+gated groups outside 5 ps, SS/FF    6 / 29                  41 / 61
+==================================  ======================  ======================
+
+The worst setup path at SS runs from the tile cache's D stage to the
+bilinear filter (``u_cache0.cache_d_p10[22]`` to
+``u_bilinear.bilinear_b1_top[28]``, +3.6 ps, worst_setup_dev6.txt), and
+the worst hold path at FF is an AXI read data capture register
+(``m_axi_rdata[40]`` to ``u_fill.fill_r_data[40]``, +2.7 ps). Both views
+and the workload run of the sign-off come from 78d76ab's bench, with the
+empty frame and counter carry tests (the workload run itself is
+unchanged, at 620 pixels per kcycle).
+
+Every own check passed (own_checks_dev6.txt). The shift simulation
+shifted chains 0 to 2 at 1,224 flip-flops (true), 3 to 6 at 1,223
+(inverted) and 7 at 476 (true), 9,040 flip-flops in all. The four-state
+run first stopped at compile. The register copies of ca27593 index the
+prefetch word with a select of a packed array, which Icarus 13 takes for
+a constant expression. Its copy of ouzel_cache.sv now reads the two words
+through variables (a5e2596), the same logic, and the run passes with 571
+samples. The same rewrite in the RTL itself would give another netlist
+(58,251 cells against 57,637), so it waits for the next RTL change.
+
+The layout picture is final_dev6.png.
+
+7. Not run
+==========
+
+dev-6 is not a release. Its build was made from f705dbc up to the
+detailed route and from 6909182 after it, the stage inputs being equal in
+content apart from the ECO script and design.json, whose change gave the
+same netlist. Release 1.3 needs ``make signoff`` from a clean clone of the
+commit that holds dev-6's views and record, beside the locked limits.
+dev-6's flat timing was not run.
