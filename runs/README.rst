@@ -1130,3 +1130,14 @@ global route itself. DRC is the sign-off count on the GDS.
        logic 20.70 mW, block 92.14 mW; register fanout 46; every own
        check passed; 41 / 61 gated groups over 5 ps at SS / FF
      - storage_gates.rst
+   * - top-19
+     - a5e2596 (dev-6's views and report)
+     - ouzel_top flow and sign-off --record -j 12 on dev-6's build
+     - +37.0
+     - 0
+     - +29.5
+     - 0
+     - 0
+     - SIGNOFF OPEN: 27 passed, levels among them, ir open under its
+       tool row (4.11 % / 5.27 %); 92.68 mW; mesh drop 0.257 % / 0.264 %
+     - storage_gates.rst

@@ -17,18 +17,18 @@ ouzel_stch,synth_cells,58162
 ouzel_stch,timed_endpoints,38418
 ouzel_stch,wire_length_um,431086
 ouzel_top,bench_latency_cycles,25
-ouzel_top,bench_pixels_per_kcycle,608
+ouzel_top,bench_pixels_per_kcycle,620
 ouzel_top,bench_pt_latency_cycles,2
 ouzel_top,cell_area_um2,76.72
 ouzel_top,core_area_um2,29692.6
 ouzel_top,die_area_um2,29835.6
 ouzel_top,excepted_endpoints,8
 ouzel_top,exceptions,18
-ouzel_top,hold_slack_ns,0.029767
+ouzel_top,hold_slack_ns,0.029496
 ouzel_top,max_delays_ns,5.889
 ouzel_top,period_ns,0.889
-ouzel_top,power_mw,93.8183
-ouzel_top,setup_slack_ns,0.030909
+ouzel_top,power_mw,92.682
+ouzel_top,setup_slack_ns,0.037026
 ouzel_top,synth_cells,0
 ouzel_top,timed_endpoints,2022
 ouzel_top,wire_length_um,5658.86

@@ -182,7 +182,26 @@ samples. The same rewrite in the RTL itself would give another netlist
 
 The layout picture is final_dev6.png.
 
-7. Not run
+7. Integration level (top-19)
+=============================
+
+On a5e2596, with dev-6's views and sign-off report, ``make top-gds`` and
+``signoff run signoff/ouzel_top.toml --record -j 12`` gave SIGNOFF OPEN
+with 27 checks passed, levels among them (signoff_top19.txt). Setup is
++37.0 ps and hold +29.5 ps through the ring, and the level takes
+92.68 mW. ir is open under its tool row, and reads 4.11 % on VDD and
+5.27 % on VSS, where the project's mesh drop gives 0.257 % and 0.264 %::
+
+    fail drop/VDD: 4.1136 % (at most 1), 28.8 mV at u_stch (74.088, 101.304)
+    fail drop/VSS: 5.2706 % (at most 1), 36.9 mV at u_stch (73.064, 101.304)
+    PASS  mesh_drop: VDD 0.257 % (at most 1), 1.80 mV at 84.888 10.584 um, 117 feed points of 1.125 mA
+    PASS  mesh_drop: VSS 0.264 % (at most 1), 1.85 mV at 73.064 21.384 um, 117 feed points of 1.125 mA
+
+``make flat-timing`` on both sign-off runs passed its 28 comparisons
+(flat_timing_dev6.txt). The thinnest flat margin is the input setup at SS
+in func, +8.3 ps flat against +37.0 ps at the top.
+
+8. Not run
 ==========
 
 dev-6 is not a release. Its build was made from f705dbc up to the
@@ -190,4 +209,3 @@ detailed route and from 6909182 after it, the stage inputs being equal in
 content apart from the ECO script and design.json, whose change gave the
 same netlist. Release 1.3 needs ``make signoff`` from a clean clone of the
 commit that holds dev-6's views and record, beside the locked limits.
-dev-6's flat timing was not run.
