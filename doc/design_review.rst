@@ -441,3 +441,48 @@ finding, and E2 to E4 apply to the next ECO. The findings are listed below.
        states which rule applies where two meet, and tests a START during
        a long ``rst_n`` with a register at 0.
      - The next ECO that changes refusals.
+
+7. Review of the storage clock gates
+====================================
+
+The clock gates on the descriptor FIFO entries, the output FIFO entries
+and the event counters (specification, section 2.3), and the ECO stage's
+rule that only sign-off misses start a round, were reviewed once by one
+reviewer with no part in them. The reviewer read the requirements, the
+specification, the interface, the changed RTL and ECO script and the run
+record, and worked the cases below. No fault was shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Result
+   * - Descriptor entry at the write pointer live while its gate is open
+     - Never. ``desc_ready_q`` is high only with at most three entries
+       held, by reading and by a search of all 128 reachable states of
+       the pointers, the pending push and ready, with drops, frame starts
+       and core resets. Lockstep simulation of the old and new modules,
+       3 seeds of 400,000 cycles with the FIFO full in about 23,000 of
+       them, gave no difference at the ports.
+   * - Output FIFO entry at the write pointer live on a push
+     - Never. The store holds at most 6 of its 7 entries, by a search of
+       21 states of the store, the stream register and the hold with
+       ``pix_tready`` free, and by lockstep simulation at four
+       ``pix_tready`` patterns.
+   * - Counters
+     - Every condition that changes a counter opens its gate. Lockstep
+       simulation took ``CYCLE_COUNT`` past 65,536.
+   * - Gate enables
+     - Every enable comes from registers, and check_build fails on a
+       gate enable reached from an input.
+   * - ECO rule
+     - Every sign-off timing and electrical miss still starts a round.
+       The stage measures hold in func alone, so after an electrical
+       round shift-mode hold is left to sign-off, whose slack check
+       covers both modes (+2.7 ps in dev-6).
+   * - Power
+     - The figures add up. The workload's descriptor source is eager,
+       which keeps the FIFO full. A source that delivers each descriptor
+       just in time keeps one entry clocked, about 0.2 to 0.3 mW more by
+       estimate, within the 22.0 mW target.

@@ -1141,3 +1141,15 @@ global route itself. DRC is the sign-off count on the GDS.
      - SIGNOFF OPEN: 27 passed, levels among them, ir open under its
        tool row (4.11 % / 5.27 %); 92.68 mW; mesh drop 0.257 % / 0.264 %
      - storage_gates.rst
+   * - ci-13
+     - 34de0cd
+     - .ci/run on a clean clone with an empty HOME, 4 flow threads and 3
+       sign-off cores, beside top-19 and flat timing for its first minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 1,777 s (mutants 604 s); check_build's gate_enables rule
+       passes at global placement
+     - storage_gates.rst
