@@ -52,15 +52,15 @@ Chain    Clock      Input         Output         Length
 =======  =========  ============  =============  ============================
 
 N_clk and N_apb are the numbers of scan flip-flops in each domain. The
-hand-off layout (release 1.2) holds 8,959 scan flip-flops, 8,483 on ``clk``
-and 476 on ``apb_clk``, and its chains measure as listed below in the shift
-simulation of that layout.
+hand-off layout (release 1.3, run full-19) holds 9,040 scan flip-flops,
+8,564 on ``clk`` and 476 on ``apb_clk``, and its chains measure as listed
+below in the shift simulation of that layout.
 
 =======  =========  ======  ==========
 Chain    Clock      Length  scan_out
 =======  =========  ======  ==========
-0 to 5   clk        1212    true
-6        clk        1211    inverted
+0 to 2   clk        1224    true
+3 to 6   clk        1223    inverted
 7        apb_clk    476     true
 =======  =========  ======  ==========
 

@@ -13,18 +13,13 @@ it from above. The integration level ouzel_top places the macro in a ring
 of port buffers and is signed off as a level of its own, with the block as
 a hardened macro.
 
-Measured figures in this chapter come from run top-12 unless another run
-is named. top-12 is the integration level built and run through sign-off
-on the views committed under views/, which come from the final database of
-run head-3, the layout of the clean-checkout run full-14 with its finish
-stage run again (runs/synthesis_repeat.rst). The block is signed off there
-(SIGNOFF PASS). The top's sign-off is OPEN on its listed ir tool limit
-(section 5.4). Run full-16, ``make signoff`` from a clean checkout of
-17ab80e and the run of release 1.2, rebuilt the same views byte for byte,
-signed the block off again and gave the same figures at the top (top-14,
-27 checks passed, ir open). The views of release 1.1 are those of full-9, with the top
-built on them in top-6 and top-7 (runs/release_second.rst), and those of
-release 1.0 are full-5's, with top-4 (runs/release.rst).
+Measured figures in this chapter come from run top-20 unless another run
+is named. top-20 is the integration level of release 1.3, built and run
+through sign-off in run full-19 (``make signoff`` from a clean clone of
+d21bfca) on the views committed under views/, which full-19 rebuilt
+byte for byte. The block is signed off there (SIGNOFF PASS). The top's sign-off
+is OPEN on its listed ir tool limit (section 4.3). The views of earlier
+releases are named in views/README.rst.
 
 1. Views
 ========
@@ -64,10 +59,10 @@ own clock buffer is counted once. Every arc carries the block's clock tree
 but the setup arcs of ``rst_n`` and ``apb_rst_n``. The SDC bounds each
 reset from its port to its synchronizer with ``set_max_delay
 -ignore_clock_latency``, and the model writer subtracts the synchronizer's
-clock latency all the same (``rst_n`` at -291.9 ps at SS in full-10). Each
+clock latency all the same (``rst_n`` at -291.6 ps at SS in full-19). Each
 of the two arcs is therefore written again as the block's own figure, the
-port's delay to the synchronizer less its recovery credit (12.2 ps at SS,
-8.5 ps at TT and 8.1 ps at FF for ``rst_n`` in head-3), so that a top with the same bound asks of
+port's delay to the synchronizer less its recovery credit (7.1 ps at SS,
+5.0 ps at TT and 4.3 ps at FF for ``rst_n`` in full-19), so that a top with the same bound asks of
 the block what the SDC asks. A top that times these pins against the clock
 with its latency reads them pessimistic by the synchronizer's latency.
 ``make views`` ends with a check that fails on a missing or empty view, on
@@ -192,14 +187,12 @@ block       its M8 feed points               its cells              2.0 %
 top         its supply pins                  the block's M7 pins    1.0 %
 ==========  ===============================  =====================  ======
 
-4.3 Figures of top-12
+4.3 Figures of top-20
 ---------------------
 
-top-12 draws 97.7 mW in all, in which the block counts with the 97.13 mW of
-head-3's sign-off report. With the rebuilt clock network of release 1.3
-the block draws 93.27 mW in run dev-2, of which its logic takes 21.83 mW,
-and the top on dev-2's views draws 93.82 mW (top-16). The sign-off drop
-check fails, because its solver puts
+top-20 draws 92.68 mW in all, in which the block counts with the
+92.14 mW of full-19's sign-off report, and the block's logic takes
+20.70 mW of that. The sign-off drop check fails, because its solver puts
 the block's whole current on one node of each M7 strap at the block's
 centre, and most of what it reads is in the block's own M7. The project's
 mesh drop (``make top-mesh-drop``) spreads the block's current evenly over
@@ -209,14 +202,14 @@ crossings. The two readings are listed below.
 ======  ================  ======================  ======
 Rail    Sign-off ir       Mesh drop               Limit
 ======  ================  ======================  ======
-VDD     4.34 %            0.271 % (1.90 mV)       1.0 %
-VSS     5.56 %            0.278 % (1.95 mV)       1.0 %
+VDD     4.11 %            0.257 % (1.80 mV)       1.0 %
+VSS     5.27 %            0.264 % (1.85 mV)       1.0 %
 ======  ================  ======================  ======
 
 The ir check is listed as a tool limit in the pending list, with the mesh
 drop standing in for it. The block's own drop with the same feed points is
-0.97 % (6.8 mV) against its 2.0 % in head-3 (1.37 % in full-9), so the two
-levels together take about 1.25 % of the 3 % rail budget.
+1.05 % (7.4 mV) in full-19, against its 2.0 %, so the two levels together
+take about 1.3 % of the 3 % rail budget.
 
 5. Timing
 =========
@@ -227,7 +220,7 @@ levels together take about 1.25 % of the 3 % rail budget.
 ``clk`` (889 ps) and ``apb_clk`` (5 ns) are asynchronous, and both run at
 10 ns from the tester in shift mode. ``clk`` enters at the middle of the
 south edge and ``apb_clk`` on the west edge. The block's trees are inside
-the views, so the top drives each clock pin directly. In top-12 each has
+the views, so the top drives each clock pin directly. In top-20 each has
 one BUFx12 and nothing more.
 
 5.2 Reference of the port budgets
@@ -240,26 +233,22 @@ so its SDCs count the budgets from virtual clocks ``clk_outside`` and
 ``apb_clk_outside`` of the same periods. Their latency is the block's mean
 register arrival at the session's corner, read from the figures
 ``clock_arrival_CLOCK_MODE_CORNER_ns`` of the block's own sign-off report.
-A session that reads these SDCs must hold one corner. The arrivals that
-top-12 used, from head-3's report of release 1.2, and those of the rebuilt
-clock network of release 1.3 in run dev-2, which
-views/ouzel_stch_clock.json holds, are listed below. Shift mode has the
-same figures. On dev-2's views the top's sign-off (top-16) reads +30.9 ps
-of setup at SS and +29.8 ps of hold at FF.
+A session that reads these SDCs must hold one corner. The arrivals of
+release 1.3, from full-19's report, are listed below, as
+views/ouzel_stch_clock.json holds them. Shift mode has the same figures.
 
-======  ===================  =====================
-Corner  clk (ps)             apb_clk (ps)
-        release 1.2 / 1.3    release 1.2 / 1.3
-======  ===================  =====================
-SS      356.0 / 369.1        126.9 / 150.2
-TT      260.2 / 260.2        92.7 / 105.0
-FF      207.9 / 199.7        73.7 / 80.0
-======  ===================  =====================
+======  ============  ==============
+Corner  clk (ps)      apb_clk (ps)
+======  ============  ==============
+SS      373.1         151.5
+TT      262.3         105.4
+FF      200.8         80.1
+======  ============  ==============
 
 5.3 Port budgets and margins
 ----------------------------
 
-The functional budgets are listed below with the worst slack of top-12 at
+The functional budgets are listed below with the worst slack of top-20 at
 each port group, setup at SS and hold at FF, as ``make top-port-margins``
 writes them (build/ouzel_top/reports/port_margins_ss.txt and
 port_margins_ff.txt). Each budget is the maximum delay outside the block,
@@ -270,18 +259,18 @@ project's, since the specification leaves them open.
 ================================  =========  ============  ===========  ==========
 Ports                             Clock      Budget (ps)   Setup (ps)   Hold (ps)
 ================================  =========  ============  ===========  ==========
-``pt_in_``                        clk        444           +42.8        +83.1
-``pt_out_``                       clk        400           +296.2       +46.9
-``m_axi_`` inputs                 clk        356           +16.7        +54.1
-``m_axi_`` outputs                clk        356           +120.7       +67.9
-``desc_data``, ``desc_valid``     clk        400           +39.4        +63.0
-``desc_ready``                    clk        400           +131.5       +133.9
-``pix_tready``                    clk        400           +42.2        +55.4
-``pix_`` outputs                  clk        400           +178.7       +66.1
-``apb_p`` inputs                  apb_clk    2000          +1905.0      +30.3
-``apb_p`` outputs                 apb_clk    2000          +2577.7      +66.2
-``scan_in``                       both       400, 2000     +114.8       +48.0
-``scan_out``                      both       400, 2000     +210.5       +52.1
+``pt_in_``                        clk        444           +173.7       +49.4
+``pt_out_``                       clk        400           +279.7       +51.4
+``m_axi_`` inputs                 clk        356           +37.0        +42.1
+``m_axi_`` outputs                clk        356           +150.5       +58.3
+``desc_data``, ``desc_valid``     clk        400           +78.9        +49.2
+``desc_ready``                    clk        400           +134.9       +125.3
+``pix_tready``                    clk        400           +45.9        +55.8
+``pix_`` outputs                  clk        400           +152.8       +66.4
+``apb_p`` inputs                  apb_clk    2000          +1918.5      +29.5
+``apb_p`` outputs                 apb_clk    2000          +2530.0      +67.4
+``scan_in``                       both       400, 2000     +204.7       +46.6
+``scan_out``                      both       400, 2000     +198.5       +62.5
 ================================  =========  ============  ===========  ==========
 
 Chains 0 to 6 of the scan ports count from ``clk_outside`` with 400 ps and
@@ -290,37 +279,27 @@ have 3000 ps and every other port keeps its functional budget. The 30 tied
 outputs have no arc in the views and are held at their tied values by
 case analysis.
 
-5.4 Sign-off of top-12
+5.4 Sign-off of top-20
 ----------------------
 
-The whole sign-off run of top-12 passed 26 checks, among them levels on
-head-3's passing run of the same GDS and RTL, sdc, slack, clocks,
-electrical, constrained, exceptions, macros, grid, routing, drc and lvs on
-the merged GDS, and ir is open under its listed tool limit (section 4.3).
-It failed record alone, because runs/signoff.csv still held top-9's worst
-setup slack on full-9's views (+34.9 ps against +16.7 ps). Run top-13, the
-same sign-off with ``--record`` on the same build, gave SIGNOFF OPEN with
-ir open and wrote the top's rows of runs/signoff.csv. The worst setup
-slack is +16.7 ps at SS on ``m_axi_rresp[1]`` and the worst hold slack
-+30.3 ps at FF on ``apb_pwdata[22]``. top-6 on the views of release 1.1
-and top-4 on those of release 1.0 also gave SIGNOFF OPEN, with levels
-passing.
+The whole sign-off run of top-20 passed 28 checks, among them lock,
+levels on full-19's passing run of the same GDS and RTL, sdc, slack, clocks,
+electrical, constrained, exceptions, macros, grid, routing, record, drc
+and lvs on the merged GDS, and ir is open under its listed tool limit
+(section 4.3). The worst setup slack is +37.0 ps at SS on
+``m_axi_arready`` and the worst hold slack +29.5 ps at FF on
+``apb_paddr[9]``.
 
 The top is timed by the block's Liberty as given, so its slack leaves out
 the paths inside the block, and sign-off does not judge whether the two
 levels' budgets agree. ``make flat-timing`` times both levels flat in both
-modes at SS and FF, the block's netlist and SPEF under ``u_stch``. In run
-flat-6 register-to-register slack equals the block's sign-off within
-3.2 ps and port slack agrees with the top's within the ring's delay. The
-reset comparison differed there: the top timed ``rst_n`` against a Liberty
-arc that carried the synchronizer's clock latency, 1.157 / 1.064 ns at SS /
-FF, while the flat netlist times the synchronizer's SETN with 0.854 /
-0.869 ns. With the reset arcs written as in section 1.1, top-10 reads
-0.850 / 0.867 ns, and flat-9 finds all 28 comparisons within their bounds
-(runs/reset_arcs.rst). On head-3's layout, flat-11 again finds all 28
-comparisons within their bounds, and flat-12 in full-16 gives flat-11's
-lines. top-14 in full-16 passed 27 checks, record among them, with
-top-12's figures and ir open.
+modes at SS and FF, the block's netlist and SPEF under ``u_stch``, and
+compares the worst slack of each class of path with both sign-offs. The
+reset arcs of section 1.1 bring the top's ``rst_n`` bound within the
+flat figure (runs/reset_arcs.rst). In flat-14, on full-19 and top-20, all
+28 comparisons are within their bounds. The thinnest flat margin is the
+input setup at SS in func, +8.3 ps flat against +37.0 ps at the top,
+within the comparison's bound of 52.9 ps.
 
 6. Resets, scan and mode
 ========================
@@ -385,4 +364,4 @@ for the standard cells and a derated typical model for the nine SRAMs.
 Every timing figure of the block, and of the top that is timed through its
 views, rests on that model and is an estimate. In this chapter these are
 the arcs of the three Liberty views, the clock arrivals in 5.2 and the
-margins and slacks of top-12 in 5.3 and 5.4.
+margins and slacks of top-20 in 5.3 and 5.4.

@@ -1153,3 +1153,40 @@ global route itself. DRC is the sign-off count on the GDS.
      - passed in 1,777 s (mutants 604 s); check_build's gate_enables rule
        passes at global placement
      - storage_gates.rst
+   * - full-19
+     - d21bfca
+     - make signoff from a clean clone beside the lock, 12 threads: flow,
+       views, block sign-off, own checks, integration level (top-20) and
+       flat timing (flat-14); then --release of ouzel_stch and three more
+       drc draws
+     - +3.6
+     - 0
+     - +14.0 / +2.7
+     - 0
+     - 0
+     - 9,220.3 um2, 58,162 cells; SIGNOFF PASS of ouzel_stch (30 checks);
+       every own check passed; every figure equal to dev-6's, views equal
+       to 78d76ab's; 12,679 s; SIGNOFF PASS with the release
+       bars; each drc draw passed
+     - release_third.rst
+   * - top-20
+     - as full-19
+     - ouzel_top flow and sign-off in full-19
+     - +37.0
+     - 0
+     - +29.5 (FF)
+     - -
+     - 0
+     - SIGNOFF OPEN: 28 passed, lock and levels among them, ir open under
+       its tool row (4.11 % / 5.27 %); 92.68 mW; mesh drop 0.257 % / 0.264 %
+     - release_third.rst
+   * - flat-14
+     - as full-19
+     - flat timing of full-19 and top-20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28 of 28 comparisons within bound, dev-6's lines
+     - release_third.rst
